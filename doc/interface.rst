@@ -1,0 +1,273 @@
+Interface of the E1 reacquisition engine
+========================================
+
+The engine ``reacq`` takes 2-bit complex samples from the front end, aiding descriptors from the
+measurement engine and register accesses from the AHB-Lite fabric, and returns one report per
+completed dwell of each search window. This document states what is seen at the ports and through
+the registers, fully enough to verify the block from it. The processing behind the reports is defined
+in the plan, section Signal processing.
+
+Clocks and resets
+-----------------
+
+===============  ==========  ===========  ==================================================
+Clock            Frequency   Period       Domain contents
+===============  ==========  ===========  ==================================================
+``core_clk``     117.5 MHz   8.51 ns      all processing, aiding and report ports
+``sample_clk``   8.184 MHz   122.19 ns    sample writer, port A of the sample memory
+``fabric_clk``   50 MHz      20 ns        AHB-Lite slave and its registers
+===============  ==========  ===========  ==================================================
+
+The three clocks are mutually asynchronous. In scan shift every clock port is driven at 25 MHz.
+
+============================  =========================================================================
+Reset                         Behaviour
+============================  =========================================================================
+``core_rst_n`` (active low)   Asserted asynchronously, released through a two-stage synchroniser in
+                              ``core_clk``.
+``sample_rst_n`` (active low) Asserted asynchronously, released through a two-stage synchroniser in
+                              ``sample_clk``.
+``fabric_rst_n`` (active low) The fabric's HRESETn, released in step with ``fabric_clk``. It resets the
+                              AHB slave directly, without a synchroniser, so the first transfer after
+                              release is served normally.
+============================  =========================================================================
+
+Each reset is also synchronised into the other two domains, where it holds that domain's half of every
+crossing in reset. When ``test_mode`` is high every reset synchroniser is bypassed.
+
+Ports
+-----
+
+=====================  ===  =====  ============  ==============================================
+Port                   Dir  Width  Clock         Function
+=====================  ===  =====  ============  ==============================================
+``fe_sample_i``        in   2      sample_clk    in-phase sample, sign (bit 1) and magnitude
+``fe_sample_q``        in   2      sample_clk    quadrature sample, same coding
+``fe_sample_valid``    in   1      sample_clk    a sample is present in this cycle
+``ahb_hsel``           in   1      fabric_clk    AHB-Lite slave select
+``ahb_haddr``          in   16     fabric_clk    byte address
+``ahb_htrans``         in   2      fabric_clk    transfer type (only NONSEQ and SEQ start a transfer)
+``ahb_hwrite``         in   1      fabric_clk    write transfer
+``ahb_hsize``          in   3      fabric_clk    transfer size, must be 2 (32 bits)
+``ahb_hwdata``         in   32     fabric_clk    write data
+``ahb_hready``         in   1      fabric_clk    previous transfer on the bus has ended
+``ahb_hrdata``         out  32     fabric_clk    read data
+``ahb_hreadyout``      out  1      fabric_clk    this slave's transfer has ended
+``ahb_hresp``          out  1      fabric_clk    error response
+``ahb_irq``            out  1      fabric_clk    interrupt, active high, level
+``aid_data``           in   64     core_clk      aiding descriptor beat
+``aid_valid``          in   1      core_clk      beat valid
+``aid_ready``          out  1      core_clk      beat accepted when valid and ready are both high
+``rpt_data``           out  64     core_clk      report beat
+``rpt_valid``          out  1      core_clk      beat valid
+``rpt_ready``          in   1      core_clk      beat taken when valid and ready are both high
+``scan_en``            in   1      shift clocks  scan shift enable, low in functional mode
+``test_mode``          in   1      static        test mode, low in functional mode
+``scan_in``            in   8      shift clocks  scan chain inputs
+``scan_out``           out  8      shift clocks  scan chain outputs, low until scan is inserted
+=====================  ===  =====  ============  ==============================================
+
+A sample component is ``(1 - 2 s) (1 + 2 m)`` for sign bit ``s`` and magnitude bit ``m``, so it takes the
+values -3, -1, +1 and +3. Every stream port is registered at the pin: ``aid_ready``, ``rpt_data`` and
+``rpt_valid`` come straight from flip-flops, and ``aid_data``, ``aid_valid`` and ``rpt_ready`` go
+straight into flip-flops.
+
+Samples
+-------
+
+A sample is taken on each rising edge of ``sample_clk`` at which ``fe_sample_valid`` is high. Samples
+are counted in blocks of 1,024. Block numbers are kept by the core as an 8-bit count that wraps: the
+first block completed after ``core_rst_n`` is released is block 0, and every later block that the writer
+completes takes the next number, whether or not the engine processes it. Samples taken while the sample
+domain is in reset are discarded. When ``sample_rst_n`` is released, the next valid sample is the first
+sample of a new block.
+
+Samples arrive at 8,184 per block period of the core, so the engine handles a block in 14,701.9 core
+cycles on average. A block that completes while the engine is still processing the block before it is
+an overrun. The engine then abandons the rest of the block in progress, counts one overrun, sets the
+overrun interrupt and starts the block that has just completed.
+
+Aiding descriptors
+------------------
+
+A descriptor is four beats on ``aid_data``. Bit 63 of every beat is the first-beat marker: it is 1 in
+beat 0 and 0 in beats 1 to 3. A descriptor gives the state of one window at sample 0 of the block
+whose number it carries (the tag). Reserved bits must be 0 and are ignored.
+
+=====  =======  =================  ========================================================================
+Beat   Bits     Field              Meaning
+=====  =======  =================  ========================================================================
+0      63       first              1
+0      59:56    window             window index, 0 to 11
+0      55:48    tag                block number at whose sample 0 the phases hold
+0      47       signal             0 for E1B (aided symbols), 1 for E1C (secondary code)
+0      46:43    slot               code slot, 0 to 15
+0      42:38    coherent_epochs    epochs per coherent interval, 1 to 25
+0      37:30    intervals          coherent intervals per dwell, 1 to 255
+0      29:25    wipe_index         secondary-code or symbol index of the first whole epoch, 0 to 24
+0      24:0     symbols            E1B symbols, bit k for wipe index k (1 inverts); ignored for E1C
+1      63       first              0
+1      31:0     carrier_phase      carrier phase, unsigned, in 2^-32 cycles
+1      47:32    carrier_rate       frequency rate, signed, in 2^-48 cycles per sample per sample
+2      63       first              0
+2      47:0     carrier_frequency  carrier frequency, signed, in 2^-48 cycles per sample
+3      63       first              0
+3      35:0     code_phase         leading tap's code phase: chips in bits 35:24 (0 to 4,091), fraction in 23:0
+3      57:36    code_rate          code rate, unsigned, in 2^-24 chips per sample (below 0.25)
+=====  =======  =================  ========================================================================
+
+Framing. A beat with the marker set always starts a new descriptor, and a descriptor that it cuts short
+is discarded and counted as malformed. A beat without the marker that arrives when beat 0 is expected is
+discarded and counted as malformed. A descriptor whose window is above 11, whose ``coherent_epochs`` is 0
+or above 25, whose ``intervals`` is 0, whose ``wipe_index`` is above 24 or whose chip count is above 4,091
+is discarded whole and counted as malformed. Each malformed count sets the aiding interrupt.
+
+Acceptance. Beats 0 to 2 are accepted as they arrive. Beat 3 is held (``aid_ready`` low) until the
+descriptor can be written within 5 core cycles and the next pass of the named window will be over the
+tagged block. The run set of a block is the set of windows that are enabled and loaded (or being loaded)
+when the block starts. The next pass of window ``w`` is over block ``N(w)``:
+
+* while block ``b`` is in progress, ``N(w) = b`` if ``w`` is in the run set of ``b`` and its pass has not
+  started, and ``N(w) = b + 1`` otherwise;
+* while no block is in progress, ``N(w)`` is the number of the block that will start next: the last block
+  completed by the writer if it has not been started, else one more than that (0 before any block has
+  completed).
+
+With ``d = (tag - N(w)) mod 256``, the descriptor is accepted when ``d = 0``, held while
+``1 <= d <= 127``, and accepted and dropped when ``d >= 128`` (its block has passed). A dropped descriptor
+is counted and sets the aiding interrupt. Beat 3 is also held while window ``w`` is in its pass or in the
+write-back at its end. While beat 3 is held, a beat with the marker set is not taken either.
+
+Handshake. ``aid_ready`` is high for at most one cycle at a time, so the port takes at most one beat every
+two cycles. A descriptor is accepted in the cycle in which its beat 3 is taken.
+
+Application. An accepted descriptor is written into the window's state within 5 core cycles of the beat
+that completes it. The window is then loaded. Its counters restart: the next epoch boundary opens its
+first whole epoch, with epoch index 0, interval 0 and dwell count 0, and its saturation flag is clear. The
+correlation from the tagged block's sample 0 up to that boundary is discarded. A pass of ``w`` does not
+start while a descriptor for ``w`` is being written. A window runs in a block only when it is both
+enabled (``WIN_ENABLE``) and loaded. A loaded window keeps running over later dwells with the same
+settings until a new descriptor replaces them.
+
+Reports
+-------
+
+A report is one header beat followed by eight peak beats, ranked from the highest power. Bit 63 marks the
+header. Reports of one window come in the order of its dwells. Reports of different windows come in the
+order in which their scans start, which the receiver must not rely on.
+
+=======  =======  ===============  =======================================================================
+Beat     Bits     Field            Meaning
+=======  =======  ===============  =======================================================================
+header   63       first            1
+header   59:56    window           window index
+header   55:48    block            number of the block in whose pass the dwell's last epoch ended
+header   47:40    dwell            dwells completed by this window since its descriptor, minus 1, mod 256
+header   39       saturated        some sum of this dwell saturated (bank, coherent or power)
+header   31:0     reserved         0
+peak     63       first            0
+peak     62:60    rank             0 (highest power) to 7
+peak     57:56    bin              frequency bin, 0 to 3
+peak     55:51    tap              tap index, 0 to TAPS - 1
+peak     47:40    offset           signed sub-tap offset in 1/128 tap
+peak     19:0     power            non-coherent power
+=======  =======  ===============  =======================================================================
+
+All other bits are 0. Once ``rpt_valid`` is high it stays high, with ``rpt_data`` unchanged, until the
+beat is taken. Beats of a report follow each other with no gap when ``rpt_ready`` stays high. The engine holds one report ready behind the port. When a window's dwell completes while
+its previous report has not been scanned, and the window's next dwell reaches the end of its first
+coherent interval before that scan starts, the older report is dropped and counted and the report
+interrupt is set.
+
+Registers
+---------
+
+The slave answers 32-bit accesses (``ahb_hsize`` of 2) to word-aligned addresses. Any other size, an
+unaligned address or an unmapped address gets the two-cycle ERROR response and changes nothing. Registers
+in the fabric domain answer with no wait state. Core registers and the code memory are reached through a
+request and acknowledge handshake, with ``ahb_hreadyout`` low until the core has served the access.
+
+=======  ===============  ======  ====  ================================================================
+Offset   Name             Access  Dom.  Contents
+=======  ===============  ======  ====  ================================================================
+0x000    ID               R       fab.  0x4531_5241
+0x004    CTRL             RW      fab.  bit 0 ENABLE; bits 12:8 POWER_SHIFT; bits 23:16 BIN_STEP
+0x008    WIN_ENABLE       RW      fab.  bits 11:0, one per window
+0x00C    IRQ_STATUS       R/W1C   fab.  bit 0 overrun, bit 1 aiding, bit 2 report dropped
+0x010    IRQ_ENABLE       RW      fab.  bits 2:0, as IRQ_STATUS
+0x100    BLOCK            R       core  bits 7:0 last block completed by the writer; bit 8 a block
+                                        has completed since the core reset; bit 9 sample domain in
+                                        reset; bit 10 a block is in progress
+0x104    OVERRUNS         R       core  bits 15:0, saturating
+0x108    AID_LATE         R       core  bits 15:0 descriptors dropped because their block had passed
+0x10C    AID_MALFORMED    R       core  bits 15:0 beats or descriptors discarded by the framing rules
+0x110    RPT_DROPPED      R       core  bits 15:0 reports dropped
+0x114    LOADED           R       core  bits 11:0, windows that are loaded
+0x118    BUSY_CYCLES      R       core  core cycles in which a block was in progress, wrapping
+0x8000   CODE             RW      core  code memory, to 0x9FFF
+=======  ===============  ======  ====  ================================================================
+
+All registers reset to 0. ``ENABLE``, ``POWER_SHIFT``, ``BIN_STEP`` and ``WIN_ENABLE`` are taken by the
+core at the start of each block, except that clearing ``ENABLE`` stops the engine after the pass in
+progress. ``POWER_SHIFT`` and ``BIN_STEP`` must only change while ``ENABLE`` is 0. ``ahb_irq`` is high
+while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Writing 1 to an ``IRQ_STATUS`` bit clears it; an event in the
+same cycle sets it again. The counters count from the core reset and are not cleared by a read.
+
+The code memory holds 16 slots of 4,092 chips. Chip ``c`` of slot ``s`` is bit ``c mod 64`` of row
+``c div 64``, and row ``r`` of slot ``s`` is the 64-bit word at offset ``0x8000 + 512 s + 8 r`` (bits
+31:0) and ``+ 4`` (bits 63:32). A chip bit of 1 stands for a chip value of -1. Row 63 holds chips 4,032 to
+4,091 in bits 59:0. A write to a slot that an enabled window uses changes that window's replica at an
+unspecified sample.
+
+Reset of one domain alone
+-------------------------
+
+===========  ==============================================================================================
+Domain       Effect
+===========  ==============================================================================================
+core         Every window is unloaded, and the correlator, bank accumulator, combiner, peak search and both
+             stream ports return to idle. ``aid_ready`` and ``rpt_valid`` are low during the reset. A
+             descriptor or report cut by the reset is dropped whole: after the release the aiding port
+             discards beats until one carries the marker, and the report port starts with a header.
+             Memory contents are kept but not used: the first dump of each epoch and the first power of
+             each dwell write instead of adding. Block numbering restarts, and the sample writer restarts
+             with a new block, because its block count is the sample half of the crossing into the core.
+             The counters and BLOCK clear.
+             While the core domain is in reset, an AHB access to a core register or the code memory ends
+             with ERROR, and one waiting for the core when the reset arrives also ends with ERROR.
+sample       The writer restarts with a new block. The core abandons the block in progress and the block
+             being written when the reset arrived, and counts no overrun for them. BLOCK bit 9 is set
+             while the reset is seen in the core domain.
+fabric       Every register returns to 0, so ENABLE and every window enable fall: the core ends the pass in
+             progress and then idles. A code or core-register access waiting for the core is ended by the
+             reset: if its request had not reached the core domain it is not performed, and if it had, it
+             completes in the core domain and its acknowledge is discarded. The first transfer after the
+             release is served normally.
+===========  ==============================================================================================
+
+Shared resources and order of requests
+--------------------------------------
+
+==================  ===============================  ==========================================================
+Resource            Requesters                       Outcome
+==================  ===============================  ==========================================================
+code memory         replica fetch, priming of a      Replica fetches win, then priming. An AHB access is served
+                    descriptor's replica, AHB        in the next cycle that neither needs, so it waits at most
+                                                     a few cycles and never disturbs a pass.
+bank memory         dump (read, add, write) and      A dump wins every cycle it needs. The combiner reads an
+                    combiner reads                   epoch only after the last write of that epoch's closing
+                                                     dump, so it never reads a partial sum.
+record memory       combiner (read, add, write) and  The combiner wins. A scan does not start on a window
+                    peak search reads                while the combiner is writing that window's power, and
+                                                     the combiner waits for a scan of the same window.
+window state        write-back at pass end,          The write-back and the descriptor write never meet,
+                    descriptor write, preload        because beat 3 is held during the window's pass and
+                                                     write-back. A preload of the window being written back
+                                                     takes the write-back value. A descriptor for the window
+                                                     that is preloaded also updates the preload.
+pass start and      sequencer, aiding port           A pass of window ``w`` waits while a descriptor for
+descriptor write                                     ``w`` is being written or its replica is being primed.
+report port         peak search                      One report at a time; pending scans start lowest window
+                                                     index first.
+IRQ_STATUS bit      event and W1C write in one cycle The event wins: the bit stays set.
+==================  ===============================  ==========================================================
