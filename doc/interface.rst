@@ -83,7 +83,8 @@ domain is in reset are discarded. When ``sample_rst_n`` is released, the next va
 sample of a new block.
 
 Samples arrive at 8,184 per block period of the core, so the engine handles a block in 14,701.9 core
-cycles on average. A block that completes while the engine is still processing the block before it is
+cycles on average. Within a block the windows of the run set take their passes in ascending index order,
+one pass of 1,024 consecutive samples each. A block that completes while the engine is still processing the block before it is
 an overrun. The engine then abandons the rest of the block in progress, counts one overrun, sets the
 overrun interrupt and starts the block that has just completed.
 
@@ -192,6 +193,7 @@ Offset   Name             Access  Dom.  Contents
 =======  ===============  ======  ====  ================================================================
 0x000    ID               R       fab.  0x4531_5241
 0x004    CTRL             RW      fab.  bit 0 ENABLE; bits 12:8 POWER_SHIFT; bits 23:16 BIN_STEP
+                                        (bin step in 2^-8 cycles per epoch)
 0x008    WIN_ENABLE       RW      fab.  bits 11:0, one per window
 0x00C    IRQ_STATUS       R/W1C   fab.  bit 0 overrun, bit 1 aiding, bit 2 report dropped
 0x010    IRQ_ENABLE       RW      fab.  bits 2:0, as IRQ_STATUS

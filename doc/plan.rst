@@ -99,8 +99,8 @@ dwell is complete and ``n`` returns to 0.
 The wipe-off sign ``s`` is bit ``x`` of the E1C secondary code ``0011100000001010110110010`` (bit 0 on
 the left) for E1C, or bit ``x`` of the descriptor's symbols for E1B. A 1 inverts the bank word.
 
-Bin ``b`` (0 to 3) lies at ``(2b - 3) / 2`` bin steps. With ``BIN_STEP`` in 2^-9 cycles per epoch, its
-phase and phasor at epoch index ``e`` are::
+Bin ``b`` (0 to 3) lies at ``(2b - 3) / 2`` bin steps, and ``BIN_STEP`` gives the bin step in 2^-8
+cycles per epoch. The phase of bin ``b`` in 2^-9 cycles and its phasor at epoch index ``e`` are::
 
     phi = (e * (2b - 3) * BIN_STEP) mod 512
     m   = ((phi + 32) >> 6) mod 8
@@ -173,3 +173,77 @@ SRAMs, clock gates and synchronisers sit behind wrappers (``sram_512x64``, ``sra
 ``sram_dual_512x16``, ``clock_gate``, ``sync_bit``, ``reset_sync``). Each SRAM wrapper registers the
 macro's read data at its pins, so a read issued in one cycle is available from the wrapper two cycles
 later, and nothing else shares the cycle after the macro's clock edge.
+
+Clocks and timing budgets
+-------------------------
+
+===============  =========  =========  =========================  ==================================
+Clock            Period     Setup      Port budget outside        Inside the block, less uncertainty
+                            unc.       the block
+===============  =========  =========  =========================  ==================================
+core_clk         8.51 ns    0.256 ns   40%: 3.404 ns (55%:        5.106 - 0.256 = 4.850 ns (55%:
+                                       4.681 ns after the ECO)    3.830 - 0.256 = 3.574 ns)
+sample_clk       122.19 ns  3.666 ns   50%: 61.10 ns              61.10 - 3.67 = 57.43 ns
+fabric_clk       20 ns      0.6 ns     45%: 9.00 ns               11.00 - 0.60 = 10.40 ns
+shift (all)      40 ns      1.2 ns     40%: 16.00 ns              24.00 - 1.20 = 22.80 ns
+===============  =========  =========  =========================  ==================================
+
+Hold uncertainty is 0.05 ns everywhere, and every path carries 5% on-chip variation, early and late, on
+cells and nets. Budgets count from the mean arrival of the clock at the block's registers, because the
+neighbours' port registers are balanced to the core insertion delay of 2.7 ns. The core tree is built to
+2.7 ns of insertion, within 2.55 to 2.85 ns at the slow corner, with at most 0.6 ns of skew over every
+core sink, SRAM clock pins included.
+
+An SRAM read leaves its data 6.4 to 6.5 ns after the clock edge at the slow corner. With 5% late derate,
+0.256 ns of uncertainty and the capture register's setup, about 1.4 ns of the 8.51 ns cycle is left, which
+is why every SRAM output goes straight into a register placed at its pins.
+
+The aiding and report ports are built as registers at the pins, so their paths inside the block are one
+flip-flop and a buffer. They are closed in the base against the 55% budgets as well, so the ECO only has
+to absorb the longer wires to the east edge.
+
+The block is flat, so the sign-off's own timing is the flat timing of the block.
+
+Throughput
+----------
+
+A block lasts ``1024 / 8.184 MHz * 117.5 MHz = 14,701.9`` core cycles. Twelve passes take 12,288 cycles,
+83.58% of a block. A 16.0% spare needs ``0.16 * 14,701.9 = 2,352.3`` idle cycles, so at most 61 cycles
+a block are left for every overhead together.
+
+==================================  ===========================================================
+Overhead                            Cycles a block
+==================================  ===========================================================
+window switch                       0, since the next window is preloaded during the current pass
+sample memory read                  0, since the next pass's first word is prefetched
+dump stall                          at most 64 a window per epoch, so at most
+                                    ``12 * 64 / 32 = 24`` averaged over an epoch of 32 blocks
+descriptor write                    0 in normal use, since descriptors go to idle windows
+block synchronisation               0, taken while the engine waits for the block
+==================================  ===========================================================
+
+The workload run of the testbench covers a whole code epoch with all twelve windows and prints
+``FIGURE spare_pct`` (idle cycles over all cycles, from the first to the last full block) and
+``FIGURE overruns``.
+
+Memories
+--------
+
+=====================  ================================  ==================  ===========================================
+Instance               Macro                             Use                 Organisation
+=====================  ================================  ==================  ===========================================
+``u_sample_ram``       RM_IHPSG13_2P_512x16_c2_bm_bist   sample buffer       2 halves of 256 words of 4 samples
+``u_code_ram0``, 1     RM_IHPSG13_1P_512x64_c2_bm_bist   primary codes       8 slots each, 64 rows of 64 chips
+``u_bank_ram0``, 1     RM_IHPSG13_1P_512x32_c2_bm_bist   epoch partial sums  bank by epoch parity, 12 x 32 words of I, Q
+``u_record_ram0`` to 2 RM_IHPSG13_1P_512x64_c2_bm_bist   combiner records    4 windows x 4 bins x 32 taps each
+=====================  ================================  ==================  ===========================================
+
+BIST pins are tied off and A_DLY and B_DLY are tied high, as the macros' datasheets ask.
+
+Scan
+----
+
+Eight chains, each within one clock domain: six in the core domain, one in the fabric domain and one in
+the sample domain, so no lockup latch is needed. ``test_mode`` bypasses the reset synchronisers and
+enables the clock gates. No chain ends on a synchroniser's first stage. The scan ports stand in the RTL,
+with ``scan_out`` tied low until the chains are stitched after placement.
