@@ -36,11 +36,14 @@
   ],
   "bench": {
     "top": "reacq_tb",
-    "files": ["tb/reacq_tb.sv"],
+    "files": ["tb/ahb_master.sv", "tb/aid_source.sv", "tb/report_sink.sv", "tb/sample_source.sv", "tb/reacq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=single", "+test=pair", "+test=strong25", "+test=retag",
+                 "+test=reset_core", "+test=reset_sample", "+test=reset_fabric", "+test=registers",
+                 "+test=framing", "+test=events"]
   },
   "spec": "doc/plan.rst",
   "model": "model/reacq_model.py",

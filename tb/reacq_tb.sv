@@ -1,0 +1,1521 @@
+module reacq_tb;
+
+  localparam int MAX_DESCRIPTORS = 256;
+  localparam int MAX_BEATS = 9 * 1024;
+  localparam int MAX_PER_WINDOW = 256;
+  localparam int MAX_BLOCKS = 1024;
+
+  localparam logic [15:0] ID = 16'h000;
+  localparam logic [15:0] CTRL = 16'h004;
+  localparam logic [15:0] WIN_ENABLE = 16'h008;
+  localparam logic [15:0] IRQ_STATUS = 16'h00C;
+  localparam logic [15:0] IRQ_ENABLE = 16'h010;
+  localparam logic [15:0] BLOCK = 16'h100;
+  localparam logic [15:0] OVERRUNS = 16'h104;
+  localparam logic [15:0] AID_LATE = 16'h108;
+  localparam logic [15:0] AID_MALFORMED = 16'h10C;
+  localparam logic [15:0] RPT_DROPPED = 16'h110;
+  localparam logic [15:0] LOADED = 16'h114;
+  localparam logic [15:0] BUSY_CYCLES = 16'h118;
+  localparam logic [15:0] CODE = 16'h8000;
+  localparam logic [31:0] ID_VALUE = 32'h4531_5241;
+
+  // clocks
+  real  core_period = 8.51;
+  real  sample_period = 122.19;
+  real  fabric_period = 20.0;
+  logic core_clk = 0;
+  logic sample_clk = 0;
+  logic fabric_clk = 0;
+  string test = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(core_period * 0.31);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(3.7);
+    forever #(sample_period / 2) sample_clk = ~sample_clk;
+  end
+
+  initial begin
+    #(1.3);
+    forever #(fabric_period / 2) fabric_clk = ~fabric_clk;
+  end
+
+  longint core_cycle = 0;
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // resets and device
+  logic        core_rst_n = 0;
+  logic        sample_rst_n = 0;
+  logic        fabric_rst_n;
+
+  logic [1:0]  fe_sample_i;
+  logic [1:0]  fe_sample_q;
+  logic        fe_sample_valid;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic [63:0] aid_data;
+  logic        aid_valid;
+  logic        aid_ready;
+  logic [63:0] rpt_data;
+  logic        rpt_valid;
+  logic        rpt_ready;
+  logic [7:0]  scan_out;
+
+  reacq dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .sample_clk      (sample_clk),
+    .sample_rst_n    (sample_rst_n),
+    .fe_sample_i     (fe_sample_i),
+    .fe_sample_q     (fe_sample_q),
+    .fe_sample_valid (fe_sample_valid),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_irq         (ahb_irq),
+    .aid_data        (aid_data),
+    .aid_valid       (aid_valid),
+    .aid_ready       (aid_ready),
+    .rpt_data        (rpt_data),
+    .rpt_valid       (rpt_valid),
+    .rpt_ready       (rpt_ready),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  ahb_master u_ahb (
+    .fabric_clk   (fabric_clk),
+    .hresetn      (fabric_rst_n),
+    .hsel         (ahb_hsel),
+    .haddr        (ahb_haddr),
+    .htrans       (ahb_htrans),
+    .hwrite       (ahb_hwrite),
+    .hsize        (ahb_hsize),
+    .hwdata       (ahb_hwdata),
+    .hready       (ahb_hready),
+    .hrdata       (ahb_hrdata),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp)
+  );
+
+  aid_source u_aid (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .aid_data   (aid_data),
+    .aid_valid  (aid_valid),
+    .aid_ready  (aid_ready)
+  );
+
+  report_sink u_sink (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .rpt_data   (rpt_data),
+    .rpt_valid  (rpt_valid),
+    .rpt_ready  (rpt_ready)
+  );
+
+  sample_source #(.MAX_BLOCKS(MAX_BLOCKS)) u_samples (
+    .sample_clk      (sample_clk),
+    .fe_sample_i     (fe_sample_i),
+    .fe_sample_q     (fe_sample_q),
+    .fe_sample_valid (fe_sample_valid)
+  );
+
+  // failures
+  int    errors = 0;
+  string first_error = "";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 40) $display("[%0t] ERROR %s", $time, message);
+    if (errors == 40) $display("[%0t] further errors not printed", $time);
+  endfunction
+
+  task automatic finish_run();
+    $display("[%0t] run %s: %0d core cycles, %0d errors", $time, test, core_cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+      $error("%s", first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic start_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test, limit_ns));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // case files
+  string       case_name;
+  logic [31:0] params [0:15];
+  logic [63:0] codes [0:1023];
+  logic [63:0] aiding [0:4*MAX_DESCRIPTORS-1];
+  logic [31:0] send_plan [0:MAX_DESCRIPTORS-1];
+  logic [63:0] expect_main [0:MAX_BEATS-1];
+  logic [63:0] expect_drop [0:MAX_BEATS-1];
+  int          expected_beats [0:1];
+  int          expected_start [0:1][0:11][0:MAX_PER_WINDOW-1];
+  int          expected_total [0:1][0:11];
+  int          descriptors;
+  int          case_blocks;
+  int          taps;
+  int          late_expected;
+  int          race_index;
+  bit          slot_used [0:15];
+  int          first_tag [0:11];
+
+  function automatic logic [63:0] expected_at(input int select, input int k);
+    return select == 0 ? expect_main[k] : expect_drop[k];
+  endfunction
+
+  function automatic int count_beats(input int select);
+    for (int k = 0; k < MAX_BEATS; k++)
+      if (expected_at(select, k) === '1) return k;
+    return MAX_BEATS;
+  endfunction
+
+  function automatic void index_expected(input int select);
+    for (int w = 0; w < 12; w++) expected_total[select][w] = 0;
+    for (int k = 0; k + 8 < expected_beats[select]; k += 9) begin
+      logic [63:0] header;
+      int          w;
+      header = expected_at(select, k);
+      w = header[59:56];
+      if (!header[63] || w > 11) begin
+        fail($sformatf("case %s: expectation beat %0d (%h) is not a report header", case_name, k, header));
+        continue;
+      end
+      if (expected_total[select][w] < MAX_PER_WINDOW)
+        expected_start[select][w][expected_total[select][w]] = k;
+      expected_total[select][w]++;
+    end
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    case_name = name;
+    dir = {"tests/cases/", name, "/"};
+    for (int k = 0; k < 16; k++) params[k] = 0;
+    for (int k = 0; k < 1024; k++) codes[k] = 0;
+    for (int k = 0; k < 4 * MAX_DESCRIPTORS; k++) aiding[k] = '1;
+    for (int k = 0; k < MAX_DESCRIPTORS; k++) send_plan[k] = '1;
+    for (int k = 0; k < MAX_BEATS; k++) begin
+      expect_main[k] = '1;
+      expect_drop[k] = '1;
+    end
+    $readmemh({dir, "params.hex"}, params);
+    $readmemh({dir, "codes.hex"}, codes);
+    $readmemh({dir, "aiding.hex"}, aiding);
+    $readmemh({dir, "send.hex"}, send_plan);
+    $readmemh({dir, "expect.hex"}, expect_main);
+    taps = params[0];
+    case_blocks = params[1];
+    descriptors = params[4];
+    late_expected = params[8];
+    race_index = (params[9] == 32'hFFFF_FFFF) ? -1 : int'(params[9]);
+    if (race_index >= 0) $readmemh({dir, "expect_drop.hex"}, expect_drop);
+    u_samples.load({dir, "samples.hex"}, case_blocks);
+    u_sink.taps = taps;
+
+    expected_beats[0] = count_beats(0);
+    expected_beats[1] = (race_index >= 0) ? count_beats(1) : 0;
+    if (taps < 24 || taps > 32)
+      fail($sformatf("case %s: params give TAPS %0d", name, taps));
+    if (case_blocks < 1 || case_blocks > MAX_BLOCKS)
+      fail($sformatf("case %s: params give %0d blocks", name, case_blocks));
+    if (descriptors < 1 || descriptors > MAX_DESCRIPTORS || aiding[4 * descriptors - 1] === '1 ||
+        aiding[4 * descriptors] !== '1)
+      fail($sformatf("case %s: params give %0d descriptors, aiding.hex disagrees", name, descriptors));
+    if (expected_beats[0] != params[5] || params[5] % 9 != 0)
+      fail($sformatf("case %s: expect.hex holds %0d beats, params give %0d", name, expected_beats[0], params[5]));
+    if (u_samples.samples[case_blocks * 1024 - 1][4] || !u_samples.samples[case_blocks * 1024][4])
+      fail($sformatf("case %s: samples.hex does not hold %0d blocks", name, case_blocks));
+    index_expected(0);
+    if (race_index >= 0) index_expected(1);
+
+    for (int s = 0; s < 16; s++) slot_used[s] = 0;
+    for (int w = 0; w < 12; w++) first_tag[w] = -1;
+    for (int d = 0; d < descriptors; d++) begin
+      logic [63:0] beat0;
+      beat0 = aiding[4 * d];
+      slot_used[beat0[46:43]] = 1;
+      if (beat0[59:56] < 12 && first_tag[beat0[59:56]] < 0) first_tag[beat0[59:56]] = beat0[55:48];
+    end
+    $display("[%0t] case %s: TAPS %0d, %0d blocks, %0d descriptors, %0d reports, sample period %0d ps, %0d late, race %0d",
+             $time, name, taps, case_blocks, descriptors, expected_beats[0] / 9, params[6], late_expected, race_index);
+  endtask
+
+  function automatic logic [63:0] retag(input logic [63:0] beat0, input int shift);
+    logic [63:0] beat;
+    beat = beat0;
+    beat[55:48] = 8'(beat0[55:48] + shift);
+    return beat;
+  endfunction
+
+  // descriptor fields
+  function automatic logic [63:0] make_beat0(input int window, input int tag, input bit signal, input int slot,
+                                             input int epochs, input int intervals, input int wipe,
+                                             input logic [24:0] symbols);
+    logic [63:0] beat;
+    beat = '0;
+    beat[63] = 1;
+    beat[59:56] = 4'(window);
+    beat[55:48] = 8'(tag);
+    beat[47] = signal;
+    beat[46:43] = 4'(slot);
+    beat[42:38] = 5'(epochs);
+    beat[37:30] = 8'(intervals);
+    beat[29:25] = 5'(wipe);
+    beat[24:0] = symbols;
+    return beat;
+  endfunction
+
+  function automatic logic [63:0] make_beat3(input int chip, input logic [23:0] fraction, input logic [21:0] rate);
+    logic [63:0] beat;
+    beat = '0;
+    beat[57:36] = rate;
+    beat[35:24] = 12'(chip);
+    beat[23:0] = fraction;
+    return beat;
+  endfunction
+
+  // registers
+  task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
+    u_ahb.read(addr, data);
+  endtask
+
+  task automatic expect_reg(input logic [15:0] addr, input logic [31:0] value, input string name);
+    u_ahb.expect_read(addr, value, name);
+  endtask
+
+  task automatic load_codes();
+    for (int s = 0; s < 16; s++) begin
+      if (!slot_used[s]) continue;
+      for (int r = 0; r < 64; r++) begin
+        u_ahb.write(CODE + 16'(512 * s + 8 * r), codes[64 * s + r][31:0]);
+        u_ahb.write(CODE + 16'(512 * s + 8 * r + 4), codes[64 * s + r][63:32]);
+      end
+    end
+  endtask
+
+  task automatic setup_case();
+    load_codes();
+    u_ahb.write(IRQ_ENABLE, 32'h7);
+    u_ahb.write(WIN_ENABLE, params[3]);
+    u_ahb.write(CTRL, params[2]);
+    expect_reg(CTRL, params[2] & 32'h00FF_1F01, "CTRL");
+    expect_reg(WIN_ENABLE, params[3] & 32'hFFF, "WIN_ENABLE");
+  endtask
+
+  // every word of the slots in use against the case
+  task automatic check_codes(input string when);
+    for (int s = 0; s < 16; s++) begin
+      if (!slot_used[s]) continue;
+      for (int r = 0; r < 64; r++) begin
+        expect_reg(CODE + 16'(512 * s + 8 * r), codes[64 * s + r][31:0], {"code word ", when});
+        if (r != 63) expect_reg(CODE + 16'(512 * s + 8 * r + 4), codes[64 * s + r][63:32], {"code word ", when});
+      end
+    end
+  endtask
+
+  function automatic int unused_slot();
+    for (int s = 15; s >= 0; s--)
+      if (!slot_used[s]) return s;
+    return -1;
+  endfunction
+
+  // first reset of every run
+  function automatic void set_sample_period(input real period);
+    sample_period = period;
+  endfunction
+
+  task automatic power_on_reset();
+    core_rst_n = 0;
+    sample_rst_n = 0;
+    set_sample_period(sample_period);
+    repeat (8) @(posedge fabric_clk);
+    u_ahb.release_reset();
+    #(core_period * 2.3);
+    core_rst_n = 1;
+    #(sample_period * 0.6);
+    sample_rst_n = 1;
+    repeat (4) @(posedge sample_clk);
+    repeat (10) @(posedge core_clk);
+    u_aid.checking = 1;
+    u_sink.checking = 1;
+  endtask
+
+  // descriptors of the case in file order, tags moved by tag_shift; waits on blocks counted by
+  // the sample source since its last restart
+  bit descriptors_done = 0;
+
+  task automatic send_case_descriptors(input int first, input int tag_shift);
+    for (int d = first; d < descriptors; d++) begin
+      logic [31:0] plan;
+      logic        taken;
+      plan = send_plan[d];
+      if (plan[31:16] != 16'hFFFF)
+        while (u_samples.blocks_sent < int'(plan[31:16])) @(posedge core_clk);
+      repeat (int'(plan[15:0])) @(posedge core_clk);
+      u_aid.send_descriptor(retag(aiding[4 * d], tag_shift), aiding[4 * d + 1], aiding[4 * d + 2],
+                            aiding[4 * d + 3], 0, taken);
+    end
+    descriptors_done = 1;
+  endtask
+
+  // report checking
+  bit checker_on = 0;
+  int reports_checked = 0;
+  int compare_select = 0;
+  int block_shift = 0;
+  bit classify = 0;
+  int tag_base [0:11];
+  int matched [0:11];
+  int old_reports = 0;
+
+  int reports_expected = 0;
+  int reports_matched = 0;
+
+  task automatic start_phase(input int select, input int shift, input bit by_tag);
+    compare_select = select;
+    block_shift = shift;
+    classify = by_tag;
+    for (int w = 0; w < 12; w++) begin
+      matched[w] = 0;
+      tag_base[w] = (first_tag[w] < 0) ? -1 : (first_tag[w] + shift) % 256;
+    end
+    reports_matched = 0;
+    reports_expected = 0;
+    for (int w = 0; w < 12; w++) reports_expected += expected_total[select][w];
+    checker_on = 1;
+  endtask
+
+  function automatic logic [63:0] expected_beat(input int w, input int k, input int b);
+    logic [63:0] beat;
+    beat = expected_at(compare_select, expected_start[compare_select][w][k] + b);
+    if (b == 0) beat[55:48] = 8'(beat[55:48] + block_shift);
+    return beat;
+  endfunction
+
+  task automatic check_report(input int index);
+    logic [63:0] header;
+    int          w;
+    int          k;
+    header = u_sink.reports[index * 9];
+    w = header[59:56];
+    if (w > 11) return;
+    if (classify) begin
+      if (tag_base[w] < 0 || ((int'(header[55:48]) - tag_base[w] + 256) % 256) >= 128) begin
+        old_reports++;
+        return;
+      end
+    end
+    k = matched[w];
+    if (k >= expected_total[compare_select][w]) begin
+      fail($sformatf("unexpected report %0d of window %0d: %h", k, w, header));
+      return;
+    end
+    for (int b = 0; b < 9; b++) begin
+      logic [63:0] got;
+      logic [63:0] want;
+      got = u_sink.reports[index * 9 + b];
+      want = expected_beat(w, k, b);
+      if (got !== want) begin
+        fail($sformatf("window %0d report %0d beat %0d: got %h, expected %h (core cycle %0d)",
+                       w, k, b, got, want, core_cycle));
+      end
+    end
+    matched[w]++;
+    reports_matched++;
+  endtask
+
+  always @(posedge core_clk)
+    if (checker_on)
+      while (reports_checked < u_sink.report_count) begin
+        check_report(reports_checked);
+        reports_checked++;
+      end
+
+  // prefix of a report cut by the core reset against the next expected report of its window
+  task automatic check_cut_report();
+    logic [63:0] header;
+    int          w;
+    if (u_sink.cut_count == 0) return;
+    header = u_sink.cut_beats[0];
+    w = header[59:56];
+    if (w > 11 || matched[w] >= expected_total[compare_select][w]) begin
+      fail($sformatf("cut report with header %h matches no expected report", header));
+      return;
+    end
+    for (int b = 0; b < u_sink.cut_count; b++)
+      if (u_sink.cut_beats[b] !== expected_beat(w, matched[w], b))
+        fail($sformatf("cut report of window %0d beat %0d: got %h, expected %h", w, b,
+                       u_sink.cut_beats[b], expected_beat(w, matched[w], b)));
+  endtask
+
+  task automatic wait_reports(input string what);
+    while (reports_matched < reports_expected) @(posedge core_clk);
+    $display("[%0t] %s: %0d reports matched, %0d left out as before the re-aiding", $time, what,
+             reports_matched, old_reports);
+  endtask
+
+  // quiet time after the last report, so a late extra report is seen
+  task automatic drain(input int cycles);
+    int count_before;
+    count_before = u_sink.report_count;
+    repeat (cycles) @(posedge core_clk);
+    if (u_sink.report_count != count_before)
+      $display("[%0t] %0d reports came after the expected ones", $time, u_sink.report_count - count_before);
+  endtask
+
+  task automatic expect_counters(input int late, input int malformed, input int dropped, input int overruns);
+    expect_reg(AID_LATE, late, "AID_LATE");
+    expect_reg(AID_MALFORMED, malformed, "AID_MALFORMED");
+    expect_reg(RPT_DROPPED, dropped, "RPT_DROPPED");
+    expect_reg(OVERRUNS, overruns, "OVERRUNS");
+  endtask
+
+  function automatic logic [31:0] case_windows();
+    logic [31:0] windows;
+    windows = 0;
+    for (int d = 0; d < descriptors; d++) windows[aiding[4 * d][59:56]] = 1;
+    return windows;
+  endfunction
+
+  // one case from start to end; the race descriptor picks its expectation by AID_LATE
+  task automatic run_case_flow(input int drain_cycles);
+    int select;
+    logic [31:0] late;
+    setup_case();
+    u_samples.restart_count();
+    fork
+      u_samples.send_blocks(0, case_blocks);
+      send_case_descriptors(0, 0);
+    join_none
+    select = 0;
+    if (race_index >= 0) begin
+      while (!descriptors_done) @(posedge core_clk);
+      repeat (20) @(posedge core_clk);
+      read_reg(AID_LATE, late);
+      if (late == late_expected + 1) select = 1;
+      else if (late != late_expected)
+        fail($sformatf("AID_LATE %0d after the last descriptor, expected %0d or %0d", late, late_expected,
+                       late_expected + 1));
+      if (select == 1) $display("[%0t] race descriptor %0d dropped as late", $time, race_index);
+      else $display("[%0t] race descriptor %0d applied", $time, race_index);
+    end
+    start_phase(select, 0, 0);
+    wait_reports(case_name);
+    while (!descriptors_done) @(posedge core_clk);
+    while (u_samples.running()) @(posedge core_clk);
+    drain(drain_cycles);
+    expect_counters(late_expected + select, 0, 0, 0);
+    expect_reg(BLOCK, 32'h100 | 32'(case_blocks - 1), "BLOCK");
+  endtask
+
+  function automatic int block_cycles();
+    return int'(1024.0 * sample_period / core_period) + 1;
+  endfunction
+
+  // background traffic on the AHB port while a reset is tested
+  bit traffic_on = 0;
+  bit traffic_running = 0;
+
+  task automatic ahb_traffic();
+    logic [31:0] data;
+    logic [15:0] addr;
+    logic        error;
+    logic        aborted;
+    int          waits;
+    traffic_running = 1;
+    for (int k = 0; traffic_on; k++) begin
+      addr = (k % 3 == 0) ? ID : (k % 3 == 1) ? LOADED : CTRL;
+      u_ahb.transfer(addr, 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+      if (addr == ID && !aborted && (error || data !== ID_VALUE))
+        fail($sformatf("ID read during traffic: error %b data %h", error, data));
+    end
+    traffic_running = 0;
+  endtask
+
+  // workload, single, pair, strong25 and retag: one case each, always ready, compared with the model
+  // checks every report beat, AID_LATE against the case (the race descriptor either way, with the
+  // matching expectation), no malformed, dropped or overrun count, and the last block number; for the
+  // workload (twelve windows, real clock rates, at least one code epoch) also the spare share of core
+  // cycles from BUSY_CYCLES against the bench's own count over the full blocks found from BLOCK, and
+  // OVERRUNS, printing both figures
+  // does not check back-pressure or resets
+  task automatic run_case(input string name);
+    logic [31:0] busy_start;
+    logic [31:0] busy_end;
+    logic [31:0] block;
+    logic [31:0] overruns;
+    longint      cycle_start;
+    longint      cycle_end;
+    int          first_full;
+    int          last_full;
+    bit          workload;
+    bit          measured;
+    real         spare;
+
+    workload = (name == "workload");
+
+    // the full blocks run from the completion of the first to that of the block after the last
+    measured = 0;
+    first_full = 0;
+    for (int w = 0; w < 12; w++)
+      if (first_tag[w] > first_full) first_full = first_tag[w];
+    last_full = case_blocks - 2;
+    if (workload) begin
+      if (last_full - first_full + 1 < 32)
+        fail($sformatf("workload holds %0d full blocks, fewer than a code epoch", last_full - first_full + 1));
+      fork
+        begin
+          while (!checker_on) @(posedge core_clk);
+          do read_reg(BLOCK, block); while (!(block[8] && block[7:0] >= first_full));
+          read_reg(BUSY_CYCLES, busy_start);
+          cycle_start = core_cycle;
+          if (block[7:0] != first_full)
+            fail($sformatf("BLOCK polling missed block %0d (saw %0d)", first_full, block[7:0]));
+          do read_reg(BLOCK, block); while (block[7:0] < last_full + 1);
+          read_reg(BUSY_CYCLES, busy_end);
+          cycle_end = core_cycle;
+          measured = 1;
+        end
+      join_none
+    end
+
+    run_case_flow(block_cycles() + 2000);
+
+    if (workload) begin
+      while (!measured) @(posedge core_clk);
+      read_reg(OVERRUNS, overruns);
+      spare = 100.0 * (1.0 - real'(busy_end - busy_start) / real'(cycle_end - cycle_start));
+      $display("[%0t] blocks %0d to %0d: %0d busy of %0d core cycles", $time, first_full, last_full,
+               busy_end - busy_start, cycle_end - cycle_start);
+      $display("FIGURE spare_pct %0.2f", spare);
+      $display("FIGURE overruns %0d", overruns);
+      $display("FIGURE cycles %0d", core_cycle);
+      if (spare < 16.0)
+        fail($sformatf("spare share %0.2f%% below 16.0%%", spare));
+      if (overruns != 0)
+        fail($sformatf("%0d overruns in the workload", overruns));
+    end
+  endtask
+
+  // first part of the reset runs: the pair case runs until a report is held in the port after its
+  // header and three peaks, with every report until then compared
+  task automatic run_until_report_held();
+    setup_case();
+    u_samples.restart_count();
+    u_sink.cut_after = 4;
+    start_phase(0, 0, 0);
+    fork
+      u_samples.send_blocks(0, case_blocks);
+      send_case_descriptors(0, 0);
+    join_none
+    while (!u_sink.cut_holding) @(posedge core_clk);
+    while (!descriptors_done) @(posedge core_clk);
+    $display("[%0t] report held after %0d beats, %0d blocks sent", $time, u_sink.cut_after, u_samples.blocks_sent);
+  endtask
+
+  // after a release, the block of 1,024 samples offered from the first edge on is completed one sample
+  // at a time, which counts the samples that the release synchroniser let pass
+  task automatic complete_block(input int number, input string what, output int lost);
+    logic [31:0] block;
+    lost = 0;
+    while (u_samples.running()) @(posedge sample_clk);
+    forever begin
+      repeat (4) @(posedge sample_clk);
+      repeat (20) @(posedge core_clk);
+      read_reg(BLOCK, block);
+      if (block[8] && block[7:0] == number) break;
+      if (lost == 3) begin
+        fail($sformatf("BLOCK %h after the %s, block %0d not completed %0d samples past 1,024", block, what, number, lost));
+        break;
+      end
+      u_samples.send(0, 1);
+      lost++;
+    end
+    $display("[%0t] samples lost after the %s: %0d", $time, what, lost);
+    if (lost > 2)
+      fail($sformatf("%0d samples lost after the %s", lost, what));
+    if (block[9]) fail($sformatf("BLOCK %h: bit 9 set after the %s", block, what));
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    while (traffic_running) @(posedge fabric_clk);
+  endtask
+
+  // reset runs: each reset alone, in the middle of traffic of the pair case
+  task automatic run_reset(input string kind);
+    run_until_report_held();
+    case (kind)
+      "reset_core": begin
+        // reset_core: core reset in the middle of a report (header and three peaks taken) and of a
+        // descriptor (two beats taken), with AHB reads going
+        // checks aid_ready and rpt_valid low in the reset, ERROR for core register and code accesses in the
+        // reset (a code write among them, not performed) and for a code read waiting for the core when the
+        // reset arrives; right after the release the rest of the cut descriptor (discarded, two counts in
+        // AID_MALFORMED), a code write (performed exactly when it answers OKAY) and samples from the first
+        // sample edge, of which at most two may be lost to the release; the first report beat afterwards is
+        // a header; BLOCK, the counters and LOADED clear, the code memory is kept; the case sent again
+        // from block 1 gives every expected report
+        // does not check in which cycle after the release a core register is first served
+        logic [63:0] stray [0:3];
+        logic [31:0] data;
+        logic [31:0] old_word;
+        logic        error;
+        logic        aborted;
+        logic        taken;
+        logic        first_write_error;
+        int          stray_ticket;
+        int          lost;
+        int          write_ticket;
+        int          waits;
+        int          slot;
+        int          used;
+        logic [15:0] spare_word;
+        logic [15:0] used_word;
+        real         reset_time;
+
+        slot = unused_slot();
+        used = 15 - slot;
+        for (int s = 0; s < 16; s++) if (slot_used[s]) used = s;
+        spare_word = CODE + 16'(512 * slot + 8 * 3);
+        used_word = CODE + 16'(512 * used + 8 * 5);
+        read_reg(spare_word, old_word);
+
+        // the last block is being processed when the reset comes
+        u_samples.stop_after = u_samples.blocks_sent + 1;
+        while (u_samples.running()) @(posedge sample_clk);
+        u_samples.stop_after = 0;
+        stray[0] = retag(aiding[0], 100);
+        stray[1] = aiding[1];
+        stray[2] = aiding[2];
+        stray[3] = aiding[3];
+        u_aid.send_beat(stray[0], 0, taken);
+        u_aid.send_beat(stray[1], 0, taken);
+        traffic_on = 1;
+        fork ahb_traffic(); join_none
+        repeat (100) @(posedge core_clk);
+        stop_traffic();
+
+        // reset while a code read waits for the core
+        fork
+          u_ahb.transfer(used_word, 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+          begin
+            do @(posedge fabric_clk); while (!(u_ahb.in_data && !ahb_hreadyout));
+            #(fabric_period * 0.3);
+            core_rst_n = 0;
+            reset_time = $realtime;
+          end
+        join
+        if (!error || aborted)
+          fail($sformatf("code read waiting for the core at the reset: error %b, data %h", error, data));
+        check_cut_report();
+        start_phase(0, 0, 0);
+        traffic_on = 1;
+        fork ahb_traffic(); join_none
+        repeat (6) @(posedge fabric_clk);
+        u_ahb.transfer(OVERRUNS, 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+        if (!error) fail("OVERRUNS read in the core reset answered OKAY");
+        u_ahb.transfer(spare_word, 1, 3'd2, 2'b10, 32'hC0DE_0001, data, error, waits, aborted);
+        if (!error) fail("code write in the core reset answered OKAY");
+        u_ahb.transfer(used_word, 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+        if (!error) fail("code read in the core reset answered OKAY");
+        expect_reg(CTRL, params[2] & 32'h00FF_1F01, "CTRL in the core reset");
+        u_sink.release_cut();
+        while ($realtime < reset_time + 1000.0) @(posedge core_clk);
+        stop_traffic();
+
+        // release, with every port used in the first cycles after it: the rest of the cut descriptor is
+        // offered from before the release, a sample is on the port for the first sample edge, and a
+        // code write follows at once
+        stray_ticket = u_aid.post_beat(stray[2], 0);
+        void'(u_aid.post_beat(stray[3], 0));
+        @(posedge sample_clk);
+        #(sample_period * 0.75);
+        u_samples.start(0, 1024);
+        u_samples.restart_at_capture = 1;
+        @(posedge sample_clk);
+        #(sample_period * 0.75);
+        core_rst_n = 1;
+        write_ticket = u_ahb.post_transfer(spare_word, 1, 32'hC0DE_0002, 0);
+        u_ahb.collect(write_ticket, data, first_write_error, waits, aborted);
+        $display("[%0t] code write right after the core reset: %s", $time, first_write_error ? "ERROR" : "OKAY");
+
+        // state after the reset
+        repeat (10) @(posedge fabric_clk);
+        expect_reg(BLOCK, 0, "BLOCK after the core reset");
+        expect_reg(BUSY_CYCLES, 0, "BUSY_CYCLES after the core reset");
+        expect_reg(LOADED, 0, "LOADED after the core reset");
+        expect_reg(AID_LATE, 0, "AID_LATE after the core reset");
+        expect_reg(RPT_DROPPED, 0, "RPT_DROPPED after the core reset");
+        expect_reg(OVERRUNS, 0, "OVERRUNS after the core reset");
+        u_aid.collect(stray_ticket + 1, taken);
+        repeat (10) @(posedge core_clk);
+        expect_reg(AID_MALFORMED, 2, "AID_MALFORMED after two stray beats");
+        read_reg(IRQ_STATUS, data);
+        if (!data[1]) fail($sformatf("IRQ_STATUS %h: aiding bit not set by the stray beats", data));
+        expect_reg(spare_word, first_write_error ? old_word : 32'hC0DE_0002, "code word written after the core reset");
+        if (u_samples.blocks_sent != 0)
+          fail("block 0 completed before the register checks after the core reset");
+        check_codes("after the core reset");
+
+        // block 0 takes the samples from the release on; the case follows from block 1
+        complete_block(0, "release of core_rst_n", lost);
+        start_phase(0, 1, 0);
+        u_samples.restart_count();
+        u_samples.start(0, case_blocks * 1024);
+        descriptors_done = 0;
+        fork send_case_descriptors(0, 1); join_none
+
+        // the case again
+        wait_reports("reset_core");
+        while (u_samples.running()) @(posedge core_clk);
+        drain(block_cycles() + 2000);
+        expect_counters(late_expected, 2, 0, 0);
+        expect_reg(LOADED, case_windows(), "LOADED");
+      end
+
+      "reset_sample": begin
+        // reset_sample: sample reset in the middle of a block while a report is held in the port, a
+        // descriptor waits for its block and AHB reads go on
+        // checks BLOCK in the reset (bit 9 set, last block kept), the block in progress given up by the end
+        // of its pass in progress (BLOCK bit 10 and BUSY_CYCLES); samples offered from the first edge after
+        // the release, with at most two lost to the release synchroniser (counted by completing the block
+        // one sample at a time); numbering goes on without the cut block; the case sent again with tags
+        // moved by the new numbering gives every expected report (earlier reports are checked for form
+        // only); no overrun is counted
+        // does not check how soon within its pass the block in progress is given up
+        logic [31:0] block;
+        logic [31:0] late_before;
+        logic [31:0] busy_first;
+        logic [31:0] busy_second;
+        logic        taken;
+        bit          rerun_started;
+        int          reset_block;
+        int          shift;
+        int          lost;
+
+        reset_block = u_samples.blocks_sent + 2;
+        shift = reset_block + 1;
+        if (reset_block + 1 >= case_blocks)
+          fail($sformatf("case pair too short for the sample reset at block %0d", reset_block));
+        read_reg(AID_LATE, late_before);
+
+        // first descriptor of the second pass, held until its block
+        rerun_started = 0;
+        descriptors_done = 0;
+        fork
+          begin
+            u_aid.send_descriptor(retag(aiding[0], shift), aiding[1], aiding[2], aiding[3], 0, taken);
+            while (!rerun_started) @(posedge core_clk);
+            send_case_descriptors(1, shift);
+          end
+        join_none
+        traffic_on = 1;
+        fork ahb_traffic(); join_none
+
+        // reset 300 samples into the block
+        while (u_samples.samples_sent < reset_block * 1024 + 300) @(posedge sample_clk);
+        #(sample_period * 0.4);
+        sample_rst_n = 0;
+        start_phase(0, shift, 1);
+        #(1500.0);
+        read_reg(BLOCK, block);
+        if (!block[9] || !block[8] || block[7:0] != reset_block - 1)
+          fail($sformatf("BLOCK %h in the sample reset, expected bits 9 and 8 and block %0d", block, reset_block - 1));
+
+        // the block in progress is given up by the end of the pass in progress at the latest, well
+        // before its other passes would have ended
+        #(core_period * 1100 - 1500.0);
+        read_reg(BLOCK, block);
+        read_reg(BUSY_CYCLES, busy_first);
+        #(1000.0);
+        read_reg(BUSY_CYCLES, busy_second);
+        if (block[10] || busy_second != busy_first)
+          fail($sformatf("block still in progress 1,100 cycles into the sample reset: BLOCK %h, BUSY_CYCLES %0d then %0d",
+                         block, busy_first, busy_second));
+        stop_traffic();
+        u_sink.release_cut();
+
+        // release; the sample on the port at the release is the first of 1,024 from then on
+        @(posedge sample_clk);
+        #(sample_period * 0.75);
+        sample_rst_n = 1;
+        u_samples.start(0, 1023);
+        u_samples.restart_at_capture = 1;
+        complete_block(reset_block, "release of sample_rst_n", lost);
+
+        // the case again, numbered on
+        u_samples.restart_count();
+        rerun_started = 1;
+        u_samples.start(0, case_blocks * 1024);
+        wait_reports("reset_sample");
+        while (!descriptors_done) @(posedge core_clk);
+        while (u_samples.running()) @(posedge core_clk);
+        drain(block_cycles() + 2000);
+        expect_counters(late_before + late_expected, 0, 0, 0);
+      end
+
+      default: begin
+        // reset_fabric: fabric reset while a code write waits for the core, a report is held in the port, a
+        // descriptor waits for its block and samples flow
+        // checks the cut write either performed or not (never anything else), hreadyout high, hresp and
+        // ahb_irq low in the reset, a write and a read of WIN_ENABLE pipelined from the first cycle after
+        // the release (OKAY, no wait state, value read back), every fabric register at 0, core registers
+        // and LOADED kept, the engine idle with ENABLE low (BUSY_CYCLES still over a block), and the case sent
+        // again after enabling gives every expected report (earlier reports are checked for form only)
+        // does not check how far the block in progress got before the engine stopped
+        logic [31:0] data;
+        logic [31:0] old_word;
+        logic [31:0] late_before;
+        logic [31:0] loaded_before;
+        logic [31:0] busy_first;
+        logic [31:0] busy_second;
+        logic [31:0] block;
+        logic        write_error;
+        logic        read_error;
+        logic        error;
+        logic        aborted;
+        logic        taken;
+        bit          rerun_started;
+        int          write_waits;
+        int          read_waits;
+        int          write_ticket;
+        int          read_ticket;
+        int          waits;
+        int          reset_block;
+        int          shift;
+        int          slot;
+        longint      reset_cycle;
+        logic [15:0] spare_word;
+
+        reset_block = u_samples.blocks_sent + 2;
+        shift = reset_block + 1;
+        if (reset_block + 1 >= case_blocks)
+          fail($sformatf("case pair too short for the fabric reset at block %0d", reset_block));
+        slot = unused_slot();
+        spare_word = CODE + 16'(512 * slot + 8 * 9 + 4);
+        read_reg(spare_word, old_word);
+        read_reg(AID_LATE, late_before);
+        read_reg(LOADED, loaded_before);
+
+        descriptors_done = 0;
+        rerun_started = 0;
+        fork
+          begin
+            u_aid.send_descriptor(retag(aiding[0], shift), aiding[1], aiding[2], aiding[3], 0, taken);
+            while (!rerun_started) @(posedge core_clk);
+            send_case_descriptors(1, shift);
+          end
+        join_none
+
+        // the stream goes on into the second pass without a gap
+        u_samples.stop_after = reset_block + 1;
+        u_samples.queue_stream(0, case_blocks * 1024);
+        fork
+          begin
+            while (u_samples.streams_started == 0) @(posedge sample_clk);
+            rerun_started = 1;
+          end
+        join_none
+        traffic_on = 1;
+        fork ahb_traffic(); join_none
+        while (u_samples.samples_sent < reset_block * 1024 + 300) @(posedge sample_clk);
+        stop_traffic();
+
+        fork
+          u_ahb.transfer(spare_word, 1, 3'd2, 2'b10, 32'h0BAD_CAFE, data, error, waits, aborted);
+          begin
+            do @(posedge fabric_clk); while (!(u_ahb.in_data && !ahb_hreadyout));
+            #(fabric_period * 0.3);
+            u_ahb.assert_reset();
+            reset_cycle = core_cycle;
+          end
+        join
+        if (!aborted) fail($sformatf("code write waiting for the core ended before the fabric reset (error %b)", error));
+        start_phase(0, shift, 1);
+        repeat (20) begin
+          @(posedge fabric_clk);
+          if (!ahb_hreadyout || ahb_hresp || ahb_irq)
+            fail($sformatf("in the fabric reset: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, ahb_irq));
+        end
+
+        // release in step with the clock, with a write and a pipelined read on the bus at once
+        write_ticket = u_ahb.post_transfer(WIN_ENABLE, 1, params[3], 0);
+        read_ticket = u_ahb.post_transfer(WIN_ENABLE, 0, 0, 1);
+        u_ahb.release_reset();
+        u_sink.release_cut();
+        u_ahb.collect(write_ticket, data, write_error, write_waits, aborted);
+        u_ahb.collect(read_ticket, data, read_error, read_waits, aborted);
+        if (write_error || read_error || write_waits != 0 || read_waits != 0 || data !== (params[3] & 32'hFFF))
+          fail($sformatf("first transfers after the fabric reset: write error %b waits %0d, read error %b waits %0d data %h",
+                         write_error, write_waits, read_error, read_waits, data));
+        expect_reg(ID, ID_VALUE, "ID after the fabric reset");
+        expect_reg(CTRL, 0, "CTRL after the fabric reset");
+        expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after the fabric reset");
+        expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after the fabric reset");
+        if (ahb_irq) fail("ahb_irq high after the fabric reset");
+        expect_reg(LOADED, loaded_before, "LOADED after the fabric reset");
+        expect_reg(AID_LATE, late_before, "AID_LATE after the fabric reset");
+        expect_reg(OVERRUNS, 0, "OVERRUNS after the fabric reset");
+        read_reg(spare_word, data);
+        if (data !== old_word && data !== 32'h0BAD_CAFE)
+          fail($sformatf("code word cut by the fabric reset reads %h, neither %h nor %h", data, old_word, 32'h0BAD_CAFE));
+
+        // idle with ENABLE low over the completion of a block
+        while (!rerun_started || core_cycle < reset_cycle + 1300) @(posedge core_clk);
+        read_reg(BUSY_CYCLES, busy_first);
+        while (u_samples.samples_sent < 700) @(posedge sample_clk);
+        read_reg(BUSY_CYCLES, busy_second);
+        read_reg(BLOCK, block);
+        if (busy_second != busy_first)
+          fail($sformatf("BUSY_CYCLES went from %0d to %0d with ENABLE low", busy_first, busy_second));
+        if (block[10] || block[7:0] != reset_block)
+          fail($sformatf("BLOCK %h with ENABLE low, expected block %0d and none in progress", block, reset_block));
+
+        u_ahb.write(IRQ_ENABLE, 32'h7);
+        u_ahb.write(CTRL, params[2]);
+        if (u_samples.blocks_sent != 0)
+          fail("block completed before the engine was enabled again");
+
+        wait_reports("reset_fabric");
+        while (!descriptors_done) @(posedge core_clk);
+        while (u_samples.running()) @(posedge core_clk);
+        drain(block_cycles() + 2000);
+        expect_counters(late_before + late_expected, 0, 0, 0);
+      end
+    endcase
+  endtask
+
+  // registers: reset values, access types, errors, interrupts and the code memory
+  // checks every register's reset value and its wait states (none in the fabric domain, some in the
+  // core's), RW masks, R registers unchanged by writes, ERROR for unmapped, unaligned and other-size
+  // accesses with nothing changed, IDLE, BUSY and unselected transfers ignored, an address phase held
+  // by another slave's wait state taken once, W1C and ahb_irq with the aiding event, code words of both
+  // halves in four slots, and code reads and writes while the pair case runs with every report as expected
+  // does not check an event and a W1C write in the same cycle, or counter saturation
+  task automatic run_registers();
+    logic [15:0] fabric_regs [0:4];
+    logic [15:0] core_regs [0:6];
+    logic [31:0] masks [0:4];
+    logic [31:0] patterns [0:3];
+    logic [15:0] unmapped [0:11];
+    logic [15:0] unaligned [0:5];
+    logic [2:0]  sizes [0:4];
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    logic        taken;
+    int          waits;
+    int          slots [0:3];
+    int          rows [0:4];
+    int          slot;
+
+    fabric_regs = '{ID, CTRL, WIN_ENABLE, IRQ_STATUS, IRQ_ENABLE};
+    masks = '{32'h0, 32'h00FF_1F01, 32'h0000_0FFF, 32'h0, 32'h0000_0007};
+    core_regs = '{BLOCK, OVERRUNS, AID_LATE, AID_MALFORMED, RPT_DROPPED, LOADED, BUSY_CYCLES};
+    patterns = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0};
+    unmapped = '{16'h014, 16'h018, 16'h0F0, 16'h0FC, 16'h11C, 16'h120, 16'h1FC, 16'h200, 16'h4000,
+                 16'h7FFC, 16'hA000, 16'hFFFC};
+    unaligned = '{16'h005, 16'h006, 16'h007, 16'h102, 16'h8001, 16'h8006};
+    sizes = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd7};
+
+    // reset values and wait states
+    for (int k = 0; k < 5; k++) begin
+      u_ahb.transfer(fabric_regs[k], 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+      if (error || waits != 0 || data !== (k == 0 ? ID_VALUE : 32'h0))
+        fail($sformatf("register 0x%03h after reset: %h, error %b, %0d wait states", fabric_regs[k], data, error, waits));
+    end
+    for (int k = 0; k < 7; k++) begin
+      u_ahb.transfer(core_regs[k], 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+      if (error || waits == 0 || data !== 32'h0)
+        fail($sformatf("register 0x%03h after reset: %h, error %b, %0d wait states", core_regs[k], data, error, waits));
+    end
+    if (ahb_irq) fail("ahb_irq high after reset");
+
+    // read-write masks
+    for (int k = 1; k < 5; k++) begin
+      if (k == 3) continue;
+      for (int p = 0; p < 4; p++) begin
+        u_ahb.write(fabric_regs[k], patterns[p]);
+        expect_reg(fabric_regs[k], patterns[p] & masks[k], "read-write register");
+      end
+    end
+    u_ahb.write(IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after writing ones with no event");
+
+    // read-only registers keep their values
+    u_ahb.transfer(ID, 1, 3'd2, 2'b10, 32'h0, data, error, waits, aborted);
+    expect_reg(ID, ID_VALUE, "ID after a write");
+    for (int k = 0; k < 7; k++) begin
+      u_ahb.transfer(core_regs[k], 1, 3'd2, 2'b10, 32'hFFFF_FFFF, data, error, waits, aborted);
+      expect_reg(core_regs[k], 0, "read-only core register after a write");
+    end
+
+    // errors change nothing
+    u_ahb.write(CTRL, 32'h00AB_0000);
+    u_ahb.write(WIN_ENABLE, 32'h5A5);
+    u_ahb.write(IRQ_ENABLE, 32'h0);
+    u_ahb.write(CODE + 16'h0010, 32'h1234_5678);
+    for (int k = 0; k < 12; k++) begin
+      u_ahb.transfer(unmapped[k], 1, 3'd2, 2'b10, 32'hFFFF_FFFF, data, error, waits, aborted);
+      if (!error) fail($sformatf("write to unmapped 0x%04h answered OKAY", unmapped[k]));
+      u_ahb.transfer(unmapped[k], 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+      if (!error) fail($sformatf("read of unmapped 0x%04h answered OKAY", unmapped[k]));
+    end
+    for (int k = 0; k < 6; k++) begin
+      u_ahb.transfer(unaligned[k], 1, 3'd2, 2'b10, 32'hFFFF_FFFF, data, error, waits, aborted);
+      if (!error) fail($sformatf("unaligned write to 0x%04h answered OKAY", unaligned[k]));
+      u_ahb.transfer(unaligned[k], 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+      if (!error) fail($sformatf("unaligned read of 0x%04h answered OKAY", unaligned[k]));
+    end
+    for (int k = 0; k < 5; k++) begin
+      u_ahb.transfer(CTRL, 1, sizes[k], 2'b10, 32'hFFFF_FFFF, data, error, waits, aborted);
+      if (!error) fail($sformatf("CTRL write of size %0d answered OKAY", sizes[k]));
+      u_ahb.transfer(CTRL, 0, sizes[k], 2'b10, 0, data, error, waits, aborted);
+      if (!error) fail($sformatf("CTRL read of size %0d answered OKAY", sizes[k]));
+      u_ahb.transfer(CODE + 16'h0010, 1, sizes[k], 2'b10, 32'hFFFF_FFFF, data, error, waits, aborted);
+      if (!error) fail($sformatf("code write of size %0d answered OKAY", sizes[k]));
+    end
+    expect_reg(CTRL, 32'h00AB_0000, "CTRL after refused accesses");
+    expect_reg(WIN_ENABLE, 32'h5A5, "WIN_ENABLE after refused accesses");
+    expect_reg(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after refused accesses");
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after refused accesses");
+    expect_reg(CODE + 16'h0010, 32'h1234_5678, "code word after refused accesses");
+
+    // transfers that are not transfers
+    u_ahb.transfer(WIN_ENABLE, 1, 3'd2, 2'b00, 32'h0FF, data, error, waits, aborted);
+    u_ahb.transfer(WIN_ENABLE, 1, 3'd2, 2'b01, 32'h0FF, data, error, waits, aborted);
+    u_ahb.select = 0;
+    u_ahb.transfer(WIN_ENABLE, 1, 3'd2, 2'b10, 32'h0FF, data, error, waits, aborted);
+    u_ahb.select = 1;
+    expect_reg(WIN_ENABLE, 32'h5A5, "WIN_ENABLE after IDLE, BUSY and unselected writes");
+
+    // address phase held by another slave's wait state
+    @(posedge fabric_clk);
+    u_ahb.other_ready <= 0;
+    fork
+      u_ahb.write(WIN_ENABLE, 32'h3C3);
+      begin
+        repeat (4) @(posedge fabric_clk);
+        u_ahb.other_ready <= 1;
+      end
+    join
+    expect_reg(WIN_ENABLE, 32'h3C3, "WIN_ENABLE written during another slave's wait state");
+    u_ahb.write(WIN_ENABLE, 0);
+    u_ahb.write(CTRL, 0);
+
+    // code memory, both halves
+    slots = '{0, 7, 8, 15};
+    rows = '{0, 1, 31, 62, 63};
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 5; r++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        low = 32'h9E37_79B9 * (s * 64 + rows[r] + 1);
+        high = 32'h7F4A_7C15 ^ low;
+        if (rows[r] == 63) high[31:28] = 0;
+        u_ahb.write(CODE + 16'(512 * slots[s] + 8 * rows[r]), low);
+        u_ahb.write(CODE + 16'(512 * slots[s] + 8 * rows[r] + 4), high);
+      end
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 5; r++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        low = 32'h9E37_79B9 * (s * 64 + rows[r] + 1);
+        high = 32'h7F4A_7C15 ^ low;
+        if (rows[r] == 63) high[31:28] = 0;
+        u_ahb.transfer(CODE + 16'(512 * slots[s] + 8 * rows[r]), 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+        if (error || data !== low || waits == 0)
+          fail($sformatf("code slot %0d row %0d bits 31:0: %h, expected %h (error %b, %0d wait states)",
+                         slots[s], rows[r], data, low, error, waits));
+        u_ahb.transfer(CODE + 16'(512 * slots[s] + 8 * rows[r] + 4), 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+        if (rows[r] == 63) data[31:28] = 0;
+        if (error || data !== high)
+          fail($sformatf("code slot %0d row %0d bits 63:32: %h, expected %h (error %b)", slots[s], rows[r], data, high, error));
+      end
+
+    // W1C and the interrupt line with the aiding event
+    u_aid.send_beat(64'h0000_0000_0000_0001, 400, taken);
+    if (!taken) fail("beat without the marker not taken while beat 0 is expected");
+    repeat (10) @(posedge core_clk);
+    expect_reg(AID_MALFORMED, 1, "AID_MALFORMED after a stray beat");
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after a stray beat");
+    if (ahb_irq) fail("ahb_irq high with IRQ_ENABLE 0");
+    u_ahb.write(IRQ_ENABLE, 32'h2);
+    repeat (3) @(posedge fabric_clk);
+    if (!ahb_irq) fail("ahb_irq low with the aiding bit set and enabled");
+    u_ahb.write(IRQ_ENABLE, 32'h5);
+    repeat (3) @(posedge fabric_clk);
+    if (ahb_irq) fail("ahb_irq high with the aiding bit set and not enabled");
+    u_ahb.write(IRQ_ENABLE, 32'h7);
+    u_ahb.write(IRQ_STATUS, 32'h5);
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing other bits");
+    repeat (3) @(posedge fabric_clk);
+    if (!ahb_irq) fail("ahb_irq low with the aiding bit set and enabled");
+    u_ahb.write(IRQ_STATUS, 32'h2);
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
+    repeat (3) @(posedge fabric_clk);
+    if (ahb_irq) fail("ahb_irq high after W1C");
+
+    // code accesses while the engine runs
+    setup_case();
+    slot = unused_slot();
+    u_samples.restart_count();
+    start_phase(0, 0, 0);
+    fork
+      u_samples.send_blocks(0, case_blocks);
+      send_case_descriptors(0, 0);
+    join_none
+    while (reports_matched < reports_expected || u_samples.running()) begin
+      check_codes("while running");
+      for (int r = 0; r < 64; r++) begin
+        logic [31:0] word;
+        word = 32'(r) * 32'h0101_0101 ^ 32'(core_cycle);
+        u_ahb.write(CODE + 16'(512 * slot + 8 * r), word);
+        u_ahb.transfer(CODE + 16'(512 * slot + 8 * r), 0, 3'd2, 2'b10, 0, data, error, waits, aborted);
+        if (error || data !== word || waits == 0)
+          fail($sformatf("code word of slot %0d row %0d while running: %h, expected %h (error %b, %0d wait states)",
+                         slot, r, data, word, error, waits));
+      end
+    end
+    wait_reports("registers");
+    drain(block_cycles() + 2000);
+    expect_counters(late_expected, 1, 0, 0);
+    expect_reg(LOADED, case_windows(), "LOADED");
+  endtask
+
+  // framing: malformed, early and late descriptors, and reports under back-pressure
+  // checks that a stray beat, descriptors cut by a marked beat in the place of beat 1, 2 or 3, and
+  // descriptors with each bad field are discarded (LOADED) and counted once each in AID_MALFORMED with
+  // the aiding interrupt, while the descriptors that cut them apply; an early descriptor is taken only
+  // once its block has started; a late one counts in AID_LATE and does not apply; the single case
+  // under random rpt_ready gives every expected report
+  // does not check a marked beat offered while beat 3 is held
+  task automatic run_framing();
+    logic [63:0] good [0:3];
+    logic [31:0] loaded;
+    logic [31:0] block;
+    logic [31:0] data;
+    logic        taken;
+    int          spare [0:5];
+    int          count;
+    int          malformed;
+    int          last;
+
+    count = 0;
+    for (int w = 0; w < 12 && count < 6; w++)
+      if (!case_windows()[w] && !params[3][w]) begin
+        spare[count] = w;
+        count++;
+      end
+    if (count < 6) fail("framing needs six windows outside the case");
+    good[0] = aiding[0];
+    good[1] = aiding[1];
+    good[2] = aiding[2];
+    good[3] = aiding[3];
+    good[0][55:48] = 0;
+    loaded = 0;
+    malformed = 0;
+
+    // stray beat
+    u_aid.send_beat(good[1], 400, taken);
+    malformed++;
+    repeat (10) @(posedge core_clk);
+    expect_reg(AID_MALFORMED, malformed, "AID_MALFORMED after a stray beat");
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after a stray beat");
+    u_ahb.write(IRQ_STATUS, 32'h2);
+
+    // a marked beat in the place of beat 1, 2 and 3 cuts the descriptor and starts the next
+    for (int place = 1; place < 4; place++) begin
+      logic [63:0] cut0;
+      logic [63:0] next0;
+      cut0 = good[0];
+      cut0[59:56] = 4'(spare[0]);
+      next0 = good[0];
+      next0[59:56] = 4'(spare[place]);
+      u_aid.send_beat(cut0, 400, taken);
+      for (int b = 1; b < place; b++) u_aid.send_beat(good[b], 400, taken);
+      u_aid.send_descriptor(next0, good[1], good[2], good[3], 400, taken);
+      if (!taken) fail($sformatf("descriptor after a cut at beat %0d not taken", place));
+      malformed++;
+      loaded[spare[place]] = 1;
+      repeat (10) @(posedge core_clk);
+      expect_reg(AID_MALFORMED, malformed, $sformatf("AID_MALFORMED after a cut at beat %0d", place));
+      expect_reg(LOADED, loaded, $sformatf("LOADED after a cut at beat %0d", place));
+    end
+
+    // bad fields
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] beat0;
+      logic [63:0] beat3;
+      beat0 = good[0];
+      beat0[59:56] = 4'(spare[0]);
+      beat3 = good[3];
+      case (k)
+        0: beat0[59:56] = 4'd12;
+        1: beat0[59:56] = 4'd15;
+        2: beat0[42:38] = 5'd0;
+        3: beat0[42:38] = 5'd26;
+        4: beat0[37:30] = 8'd0;
+        5: beat0[29:25] = 5'd25;
+        6: beat3[35:24] = 12'd4092;
+        7: beat3[35:24] = 12'd4095;
+      endcase
+      u_aid.send_descriptor(beat0, good[1], good[2], beat3, 400, taken);
+      if (!taken) fail($sformatf("descriptor with bad field %0d not taken", k));
+      malformed++;
+      repeat (10) @(posedge core_clk);
+      expect_reg(AID_MALFORMED, malformed, $sformatf("AID_MALFORMED after bad field %0d", k));
+      expect_reg(LOADED, loaded, $sformatf("LOADED after bad field %0d", k));
+    end
+    read_reg(IRQ_STATUS, data);
+    if (data[1] != 1) fail("aiding interrupt not set by malformed descriptors");
+
+    // the case under random back-pressure
+    u_sink.mode = 1;
+    u_sink.ready_pct = 45;
+    setup_case();
+    u_samples.restart_count();
+    start_phase(0, 0, 0);
+    fork
+      u_samples.send_blocks(0, case_blocks);
+      send_case_descriptors(0, 0);
+    join_none
+    while (!descriptors_done) @(posedge core_clk);
+
+    // early: held until its block starts
+    read_reg(BLOCK, block);
+    last = block[8] ? int'(block[7:0]) : -1;
+    if (last + 3 >= case_blocks) fail("case single too short for the early descriptor");
+    good[0][59:56] = 4'(spare[4]);
+    good[0][55:48] = 8'(last + 3);
+    u_aid.send_descriptor(good[0], good[1], good[2], good[3], 0, taken);
+    if (u_samples.blocks_sent != last + 3)
+      fail($sformatf("descriptor for block %0d taken when %0d blocks were sent", last + 3, u_samples.blocks_sent));
+    loaded[spare[4]] = 1;
+
+    // late: dropped
+    read_reg(BLOCK, block);
+    good[0][59:56] = 4'(spare[5]);
+    good[0][55:48] = 8'(block[7:0] - 10);
+    u_aid.send_descriptor(good[0], good[1], good[2], good[3], 400, taken);
+    if (!taken) fail("late descriptor not taken");
+    repeat (10) @(posedge core_clk);
+    read_reg(IRQ_STATUS, data);
+    if (data[1] != 1) fail("aiding interrupt not set by a late descriptor");
+
+    wait_reports("framing");
+    while (u_samples.running()) @(posedge core_clk);
+    drain(block_cycles() + 2000);
+    expect_counters(late_expected + 1, malformed, 0, 0);
+    expect_reg(LOADED, loaded | case_windows(), "LOADED");
+  endtask
+
+  // events: overruns and dropped reports
+  // checks that with twelve windows and far too fast a sample clock every block completed while the
+  // one before runs counts one overrun, with the overrun interrupt and W1C, BLOCK and BUSY_CYCLES
+  // following; that rpt_ready held low while later dwells complete drops a report, counted in
+  // RPT_DROPPED with the report interrupt, and that the reports then delivered keep dwell order with
+  // exactly the dropped dwells missing
+  // does not check report contents, since the descriptors here are the bench's own
+  task automatic run_events();
+    logic [31:0] block;
+    logic [31:0] busy;
+    logic [31:0] dropped;
+    logic        taken;
+    int          period_cycles;
+    int          count_before;
+    int          dwell_before;
+    int          missing;
+    int          received;
+
+    load_codes();
+    u_ahb.write(IRQ_ENABLE, 32'h1);
+    u_ahb.write(WIN_ENABLE, 32'hFFF);
+    u_ahb.write(CTRL, params[2]);
+    for (int d = 0; d < descriptors && d < 12; d++) begin
+      logic [63:0] beat0;
+      beat0 = aiding[4 * d];
+      beat0[55:48] = 0;
+      u_aid.send_descriptor(beat0, aiding[4 * d + 1], aiding[4 * d + 2], aiding[4 * d + 3], 2000, taken);
+      if (!taken) fail($sformatf("descriptor %0d for block 0 not taken before any block", d));
+    end
+    repeat (10) @(posedge core_clk);
+    expect_reg(LOADED, case_windows(), "LOADED before the overrun test");
+
+    // overruns
+    set_sample_period(6.0);
+    period_cycles = int'(1024.0 * sample_period / core_period);
+    u_samples.restart_count();
+    u_samples.send_blocks(0, 6);
+    do begin
+      repeat (200) @(posedge core_clk);
+      read_reg(BLOCK, block);
+    end while (block[10]);
+    expect_reg(OVERRUNS, 5, "OVERRUNS after six blocks");
+    expect_reg(BLOCK, 32'h105, "BLOCK after six blocks");
+    read_reg(BUSY_CYCLES, busy);
+    if (busy < 5 * period_cycles + 12 * 1024 - 20 || busy > 5 * period_cycles + 12 * 1024 + 1200)
+      fail($sformatf("BUSY_CYCLES %0d, expected about %0d", busy, 5 * period_cycles + 12 * 1024));
+    expect_reg(IRQ_STATUS, 32'h1, "IRQ_STATUS after overruns");
+    if (!ahb_irq) fail("ahb_irq low with the overrun bit set and enabled");
+    u_ahb.write(IRQ_STATUS, 32'h1);
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
+    repeat (3) @(posedge fabric_clk);
+    if (ahb_irq) fail("ahb_irq high after W1C");
+
+    // dropped report: one window, short epochs, rpt_ready held low
+    set_sample_period(10.0);
+    u_ahb.write(WIN_ENABLE, 32'h1);
+    u_ahb.write(IRQ_ENABLE, 32'h4);
+    u_sink.mode = 2;
+    read_reg(BLOCK, block);
+    u_aid.send_descriptor(make_beat0(0, block[7:0] + 1, 1, aiding[0][46:43], 1, 1, 0, 0), 64'h0, 64'h0,
+                          make_beat3(100, 0, 22'd4110418), 0, taken);
+    count_before = u_sink.report_count;
+    u_samples.restart_count();
+    u_samples.start(0, 1000 * 1024);
+    do begin
+      repeat (2000) @(posedge core_clk);
+      read_reg(RPT_DROPPED, dropped);
+    end while (dropped == 0);
+    expect_reg(IRQ_STATUS, 32'h4, "IRQ_STATUS after a dropped report");
+    if (!ahb_irq) fail("ahb_irq low with the report bit set and enabled");
+    u_sink.mode = 0;
+    repeat (20000) @(posedge core_clk);
+    u_samples.stop();
+    while (u_samples.running()) @(posedge core_clk);
+    repeat (3 * block_cycles() + 20000) @(posedge core_clk);
+    read_reg(RPT_DROPPED, dropped);
+    received = u_sink.report_count - count_before;
+    missing = 0;
+    dwell_before = -1;
+    for (int k = count_before; k < u_sink.report_count; k++) begin
+      logic [63:0] header;
+      header = u_sink.reports[9 * k];
+      if (header[59:56] != 0) begin
+        fail($sformatf("report of window %0d, which is not enabled", header[59:56]));
+        continue;
+      end
+      if (int'(header[47:40]) <= dwell_before)
+        fail($sformatf("dwell %0d after dwell %0d", header[47:40], dwell_before));
+      else
+        missing += int'(header[47:40]) - dwell_before - 1;
+      dwell_before = header[47:40];
+    end
+    $display("[%0t] %0d reports, %0d dwells missing, RPT_DROPPED %0d", $time, received, missing, dropped);
+    if (received < 2) fail("fewer than two reports in the drop test");
+    if (missing != dropped)
+      fail($sformatf("%0d dwells missing from the reports, RPT_DROPPED %0d", missing, dropped));
+    expect_reg(OVERRUNS, 5, "OVERRUNS after the drop test");
+  endtask
+
+  // the case that each run draws on
+  function automatic string case_of(input string run);
+    case (run)
+      "reset_core", "reset_sample", "reset_fabric", "registers": return "pair";
+      "framing": return "single";
+      "events": return "workload";
+      default: return run;
+    endcase
+  endfunction
+
+  // each run is its own process, which keeps every compiled process small
+  bit started = 0;
+
+  initial begin
+    power_on_reset();
+    load_case(case_of(test));
+    set_sample_period(params[6] / 1000.0);
+    if (test == "events")
+      start_watchdog(3.0e6);
+    else
+      start_watchdog(3.0 * case_blocks * 1024.0 * sample_period + 4.0e6);
+    if (!(test inside {"workload", "single", "pair", "strong25", "retag", "reset_core", "reset_sample",
+                       "reset_fabric", "registers", "framing", "events"})) begin
+      fail($sformatf("unknown run %s", test));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test inside {"workload", "single", "pair", "strong25", "retag"}) begin
+      run_case(test);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test inside {"reset_core", "reset_sample", "reset_fabric"}) begin
+      run_reset(test);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test == "framing") begin
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test == "events") begin
+      run_events();
+      finish_run();
+    end
+  end
+
+endmodule
