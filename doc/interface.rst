@@ -69,8 +69,8 @@ Port                   Dir  Width  Clock         Function
 
 A sample component is ``(1 - 2 s) (1 + 2 m)`` for sign bit ``s`` and magnitude bit ``m``, so it takes the
 values -3, -1, +1 and +3. Every stream port is registered at the pin: ``aid_ready``, ``rpt_data`` and
-``rpt_valid`` come straight from flip-flops, and ``aid_data``, ``aid_valid`` and ``rpt_ready`` go
-straight into flip-flops.
+``rpt_valid`` come straight from flip-flops, ``aid_data`` and ``aid_valid`` go straight into flip-flops,
+and ``rpt_ready`` drives only the load enables of the report port's output flip-flops.
 
 Samples
 -------
@@ -79,7 +79,9 @@ A sample is taken on each rising edge of ``sample_clk`` at which ``fe_sample_val
 are counted in blocks of 1,024. Block numbers are kept by the core as an 8-bit count that wraps: the
 first block completed after ``core_rst_n`` is released is block 0, and every later block that the writer
 completes takes the next number, whether or not the engine processes it. Samples taken while the sample
-domain is in reset are discarded. When ``sample_rst_n`` is released, the next valid sample is the first
+domain is in reset are discarded. The writer is held in reset by ``sample_rst_n`` and by ``core_rst_n``,
+through a two-stage synchroniser in ``sample_clk``, so it takes no sample on the first two rising edges of
+``sample_clk`` after the later of the two is released. The first valid sample after that is the first
 sample of a new block.
 
 Samples arrive at 8,184 per block period of the core, so the engine handles a block in 14,701.9 core
@@ -209,7 +211,8 @@ Offset   Name             Access  Dom.  Contents
 0x8000   CODE             RW      core  code memory, to 0x9FFF
 =======  ===============  ======  ====  ================================================================
 
-All registers reset to 0. ``ENABLE``, ``POWER_SHIFT``, ``BIN_STEP`` and ``WIN_ENABLE`` are taken by the
+All registers reset to 0. A write to a read-only register ends with OKAY and changes nothing.
+During ``fabric_rst_n`` the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low. ``ENABLE``, ``POWER_SHIFT``, ``BIN_STEP`` and ``WIN_ENABLE`` are taken by the
 core at the start of each block, except that clearing ``ENABLE`` stops the engine after the pass in
 progress. ``POWER_SHIFT`` and ``BIN_STEP`` must only change while ``ENABLE`` is 0. ``ahb_irq`` is high
 while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Writing 1 to an ``IRQ_STATUS`` bit clears it; an event in the
@@ -235,10 +238,12 @@ core         Every window is unloaded, and the correlator, bank accumulator, com
              each dwell write instead of adding. Block numbering restarts, and the sample writer restarts
              with a new block, because its block count is the sample half of the crossing into the core.
              The counters and BLOCK clear.
-             While the core domain is in reset, an AHB access to a core register or the code memory ends
-             with ERROR, and one waiting for the core when the reset arrives also ends with ERROR.
-sample       The writer restarts with a new block. The core abandons the block in progress and the block
-             being written when the reset arrived, and counts no overrun for them. BLOCK bit 9 is set
+             While the core domain is in reset, and until its release has crossed into the fabric domain
+             (a few fabric cycles), an AHB access to a core register or the code memory ends with ERROR
+             and is not performed. One waiting for the core when the reset arrives also ends with ERROR.
+sample       The writer restarts with a new block. The core finishes the pass in progress, abandons the
+             rest of the block in progress and the block being written when the reset arrived, and counts
+             no overrun for them. BLOCK bit 9 is set
              while the reset is seen in the core domain.
 fabric       Every register returns to 0, so ENABLE and every window enable fall: the core ends the pass in
              progress and then idles. A code or core-register access waiting for the core is ended by the

@@ -1,5 +1,5 @@
 module reacq #(
-    parameter int TAPS = 32
+    parameter int TAPS = 24
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
