@@ -235,7 +235,11 @@ def strong25(taps):
     rate = 4194000 / (1 << 24)
 
     # a residual of 1.5 bin steps keeps every epoch sum below the bank limit and is taken out by bin 3
-    target = satellite(rng, 15, model.E1C, 1.0, rate, model.BLOCK_SAMPLES * 1.3)
+    target = satellite(rng, 15, model.E1B, 1.0, rate, model.BLOCK_SAMPLES * 1.3)
+
+    # aided symbols of both values over the 25 epochs of the interval, so every symbol bit sets the
+    # sign of one epoch in the coherent sum
+    target.symbols = 0x15A3C96
     case.satellites.append(target)
     position = centre + 0.9
     descriptor = aid(case, 10, 1, target, position, 25, 1, 3 * bin_step / 512, rng=rng)

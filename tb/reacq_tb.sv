@@ -653,7 +653,8 @@ module reacq_tb;
   endtask
 
   // after a release, the block of 1,024 samples offered from the first edge on is completed one sample
-  // at a time, which counts the samples that the release synchroniser let pass
+  // at a time, which counts the samples lost to the release; the writer's two-stage synchroniser
+  // takes no sample on the first two edges, so exactly two are lost
   task automatic complete_block(input int number, input string what, output int lost);
     logic [31:0] block;
     lost = 0;
@@ -671,8 +672,8 @@ module reacq_tb;
       lost++;
     end
     $display("[%0t] samples lost after the %s: %0d", $time, what, lost);
-    if (lost > 2)
-      fail($sformatf("%0d samples lost after the %s", lost, what));
+    if (lost != 2)
+      fail($sformatf("%0d samples lost after the %s, expected the first two", lost, what));
     if (block[9]) fail($sformatf("BLOCK %h: bit 9 set after the %s", block, what));
   endtask
 
@@ -686,13 +687,14 @@ module reacq_tb;
     run_until_report_held();
     case (kind)
       "reset_core": begin
-        // reset_core: core reset in the middle of a report (header and three peaks taken) and of a
-        // descriptor (two beats taken), with AHB reads going
+        // reset_core: core reset in the middle of a report (header and three peaks taken), of a
+        // descriptor (two beats taken) and of a block being written, with AHB reads going
         // checks aid_ready and rpt_valid low in the reset, ERROR for core register and code accesses in the
         // reset (a code write among them, not performed) and for a code read waiting for the core when the
         // reset arrives; right after the release the rest of the cut descriptor (discarded, two counts in
         // AID_MALFORMED), a code write (performed exactly when it answers OKAY) and samples from the first
-        // sample edge, of which at most two may be lost to the release; the first report beat afterwards is
+        // sample edge, of which exactly the first two are lost and the rest fill a new block 0, so the
+        // cut block is not continued; the first report beat afterwards is
         // a header; BLOCK, the counters and LOADED clear, the code memory is kept; the case sent again
         // from block 1 gives every expected report
         // does not check in which cycle after the release a core register is first served
@@ -720,10 +722,11 @@ module reacq_tb;
         used_word = CODE + 16'(512 * used + 8 * 5);
         read_reg(spare_word, old_word);
 
-        // the last block is being processed when the reset comes
+        // the last block is being processed and the next one written when the reset comes
         u_samples.stop_after = u_samples.blocks_sent + 1;
         while (u_samples.running()) @(posedge sample_clk);
         u_samples.stop_after = 0;
+        u_samples.send(0, 300);
         stray[0] = retag(aiding[0], 100);
         stray[1] = aiding[1];
         stray[2] = aiding[2];
@@ -818,10 +821,10 @@ module reacq_tb;
         // descriptor waits for its block and AHB reads go on
         // checks BLOCK in the reset (bit 9 set, last block kept), the block in progress given up by the end
         // of its pass in progress (BLOCK bit 10 and BUSY_CYCLES); samples offered from the first edge after
-        // the release, with at most two lost to the release synchroniser (counted by completing the block
-        // one sample at a time); numbering goes on without the cut block; the case sent again with tags
-        // moved by the new numbering gives every expected report (earlier reports are checked for form
-        // only); no overrun is counted
+        // the release, of which exactly the first two are lost to the release synchroniser (counted by
+        // completing the block one sample at a time); numbering goes on without the cut block; the case sent
+        // again with tags moved by the new numbering gives every expected report (earlier reports are
+        // checked for form only); no overrun is counted
         // does not check how soon within its pass the block in progress is given up
         logic [31:0] block;
         logic [31:0] late_before;
@@ -1029,8 +1032,9 @@ module reacq_tb;
   // checks every register's reset value and its wait states (none in the fabric domain, some in the
   // core's), RW masks, R registers unchanged by writes, ERROR for unmapped, unaligned and other-size
   // accesses with nothing changed, IDLE, BUSY and unselected transfers ignored, an address phase held
-  // by another slave's wait state taken once, W1C and ahb_irq with the aiding event, code words of both
-  // halves in four slots, and code reads and writes while the pair case runs with every report as expected
+  // by another slave's wait state taken once, fabric and code reads and writes pipelined behind ERROR
+  // responses served in full, W1C and ahb_irq with the aiding event, code words of both halves in four
+  // slots, and code reads and writes while the pair case runs with every report as expected
   // does not check an event and a W1C write in the same cycle, or counter saturation
   task automatic run_registers();
     logic [15:0] fabric_regs [0:4];
@@ -1140,6 +1144,33 @@ module reacq_tb;
       end
     join
     expect_reg(WIN_ENABLE, 32'h3C3, "WIN_ENABLE written during another slave's wait state");
+
+    // transfers whose address phase meets the second cycle of an ERROR response, each served in full
+    begin
+      logic [15:0] behind_addr [0:7];
+      logic        behind_write [0:7];
+      logic [31:0] behind_data [0:7];
+      int          behind_ticket [0:7];
+      behind_addr = '{16'h0014, WIN_ENABLE, 16'h0200, WIN_ENABLE, 16'h4000, CODE + 16'h0018, 16'h0102,
+                      CODE + 16'h0018};
+      behind_write = '{1, 1, 0, 0, 1, 1, 0, 0};
+      behind_data = '{32'hFFFF_FFFF, 32'h6E1, 0, 0, 32'hFFFF_FFFF, 32'hA5C3_0F96, 0, 0};
+      for (int k = 0; k < 8; k++)
+        behind_ticket[k] = u_ahb.post_transfer(behind_addr[k], behind_write[k], behind_data[k], k != 0);
+      for (int k = 0; k < 8; k++) begin
+        u_ahb.collect(behind_ticket[k], data, error, waits, aborted);
+        if (k % 2 == 0 && !error)
+          fail($sformatf("refused transfer to 0x%04h answered OKAY", behind_addr[k]));
+        if (k % 2 == 1 && (error || aborted))
+          fail($sformatf("transfer to 0x%04h right behind an ERROR response: error %b", behind_addr[k], error));
+        if (k == 3 && data !== 32'h6E1)
+          fail($sformatf("WIN_ENABLE read right behind an ERROR response: %h, expected 6e1", data));
+        if (k == 7 && data !== 32'hA5C3_0F96)
+          fail($sformatf("code read right behind an ERROR response: %h, expected a5c30f96", data));
+      end
+    end
+    expect_reg(WIN_ENABLE, 32'h6E1, "WIN_ENABLE written right behind an ERROR response");
+    expect_reg(CODE + 16'h0018, 32'hA5C3_0F96, "code word written right behind an ERROR response");
     u_ahb.write(WIN_ENABLE, 0);
     u_ahb.write(CTRL, 0);
 
@@ -1353,9 +1384,9 @@ module reacq_tb;
   // events: overruns and dropped reports
   // checks that with twelve windows and far too fast a sample clock every block completed while the
   // one before runs counts one overrun, with the overrun interrupt and W1C, BLOCK and BUSY_CYCLES
-  // following; that rpt_ready held low while later dwells complete drops a report, counted in
-  // RPT_DROPPED with the report interrupt, and that the reports then delivered keep dwell order with
-  // exactly the dropped dwells missing
+  // following; that rpt_ready held low while later dwells of two windows complete drops reports,
+  // counted in RPT_DROPPED with the report interrupt, and that the reports then delivered keep each
+  // window's dwell order with exactly the dropped dwells missing
   // does not check report contents, since the descriptors here are the bench's own
   task automatic run_events();
     logic [31:0] block;
@@ -1364,7 +1395,7 @@ module reacq_tb;
     logic        taken;
     int          period_cycles;
     int          count_before;
-    int          dwell_before;
+    int          dwell_before [0:11];
     int          missing;
     int          received;
 
@@ -1403,21 +1434,25 @@ module reacq_tb;
     repeat (3) @(posedge fabric_clk);
     if (ahb_irq) fail("ahb_irq high after W1C");
 
-    // dropped report: one window, short epochs, rpt_ready held low
-    set_sample_period(10.0);
-    u_ahb.write(WIN_ENABLE, 32'h1);
+    // dropped reports: two windows half an epoch apart, short epochs, rpt_ready held low
+    set_sample_period(20.0);
+    u_ahb.write(WIN_ENABLE, 32'h21);
     u_ahb.write(IRQ_ENABLE, 32'h4);
     u_sink.mode = 2;
     read_reg(BLOCK, block);
     u_aid.send_descriptor(make_beat0(0, block[7:0] + 1, 1, aiding[0][46:43], 1, 1, 0, 0), 64'h0, 64'h0,
-                          make_beat3(100, 0, 22'd4110418), 0, taken);
+                          make_beat3(4000, 0, 22'd4110418), 0, taken);
+    u_aid.send_descriptor(make_beat0(5, block[7:0] + 1, 1, aiding[0][46:43], 1, 1, 0, 0), 64'h0, 64'h0,
+                          make_beat3(2050, 0, 22'd4110418), 0, taken);
     count_before = u_sink.report_count;
     u_samples.restart_count();
     u_samples.start(0, 1000 * 1024);
     do begin
       repeat (2000) @(posedge core_clk);
       read_reg(RPT_DROPPED, dropped);
-    end while (dropped == 0);
+    end while (dropped < 2 && u_samples.blocks_sent < 70);
+    $display("[%0t] RPT_DROPPED %0d after %0d blocks with rpt_ready low", $time, dropped, u_samples.blocks_sent);
+    if (dropped < 2) fail($sformatf("RPT_DROPPED %0d with rpt_ready low over seven dwells of two windows", dropped));
     expect_reg(IRQ_STATUS, 32'h4, "IRQ_STATUS after a dropped report");
     if (!ahb_irq) fail("ahb_irq low with the report bit set and enabled");
     u_sink.mode = 0;
@@ -1428,22 +1463,24 @@ module reacq_tb;
     read_reg(RPT_DROPPED, dropped);
     received = u_sink.report_count - count_before;
     missing = 0;
-    dwell_before = -1;
+    for (int w = 0; w < 12; w++) dwell_before[w] = -1;
     for (int k = count_before; k < u_sink.report_count; k++) begin
       logic [63:0] header;
+      int          w;
       header = u_sink.reports[9 * k];
-      if (header[59:56] != 0) begin
-        fail($sformatf("report of window %0d, which is not enabled", header[59:56]));
+      w = header[59:56];
+      if (w != 0 && w != 5) begin
+        fail($sformatf("report of window %0d, which is not enabled", w));
         continue;
       end
-      if (int'(header[47:40]) <= dwell_before)
-        fail($sformatf("dwell %0d after dwell %0d", header[47:40], dwell_before));
+      if (int'(header[47:40]) <= dwell_before[w])
+        fail($sformatf("window %0d: dwell %0d after dwell %0d", w, header[47:40], dwell_before[w]));
       else
-        missing += int'(header[47:40]) - dwell_before - 1;
-      dwell_before = header[47:40];
+        missing += int'(header[47:40]) - dwell_before[w] - 1;
+      dwell_before[w] = header[47:40];
     end
     $display("[%0t] %0d reports, %0d dwells missing, RPT_DROPPED %0d", $time, received, missing, dropped);
-    if (received < 2) fail("fewer than two reports in the drop test");
+    if (dwell_before[0] < 0 || dwell_before[5] < 0) fail("a window gave no report in the drop test");
     if (missing != dropped)
       fail($sformatf("%0d dwells missing from the reports, RPT_DROPPED %0d", missing, dropped));
     expect_reg(OVERRUNS, 5, "OVERRUNS after the drop test");

@@ -4,8 +4,10 @@ set tech [[ord::get_db] getTech]
 # a north memory turned to face the die edge
 foreach inst [$block getInsts] {
   if {[string match u_bank_ram0?u_macro [$inst getName]]} {
-    set north [$inst getBBox]
+    set north [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    $inst setPlacementStatus PLACED
     $inst setOrient MX
+    $inst setLocation {*}$north
   }
 }
 
@@ -24,7 +26,7 @@ odb::dbBox_create $bpin [$tech findLayer TopMetal2] [$box xMin] [$box yMin] [$bo
 # a cell inside the keep-out under that memory
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![$inst isFixed]} {
-    $inst setLocation [expr {[$north xMin] + 20000}] [expr {[$north yMin] - 5000}]
+    $inst setLocation [expr {[lindex $north 0] + 20000}] [expr {[lindex $north 1] - 5000}]
     break
   }
 }

@@ -1,0 +1,281 @@
+source flow/settings.tcl
+
+# targets
+set target_utilization 0.52
+set target_aspect 4.0
+set target_channel 60.0
+set target_stretch 500.0
+set target_stretch_limit 0.60
+set target_strips {
+  north {R0 {u_code_ram0 u_bank_ram0 u_record_ram0 u_record_ram2}}
+  south {MX {u_sample_ram u_code_ram1 u_bank_ram1 u_record_ram1}}
+}
+set target_sides {
+  north {core_clk aid_* rpt_*}
+  south {sample_clk sample_rst_n fe_*}
+  west {core_rst_n fabric_clk fabric_rst_n ahb_* scan_* test_mode}
+}
+set limits [read [open signoff/reacq.limits.toml]]
+regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits -> target_top_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> target_supply_layer
+
+set failures 0
+proc verdict {name ok detail} {
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $name $detail"
+  if {!$ok} { incr ::failures }
+}
+proc um {value} { expr {double($value) / $::micron} }
+
+read_db $::env(CHECK_DB)
+if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+proc macro {wrapper} {
+  foreach inst $::macros {
+    if {[regexp "^$wrapper\[./\]" [$inst getName]]} { return $inst }
+  }
+  return ""
+}
+
+# utilization
+set macro_area 0.0
+foreach inst $macros {
+  set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+set start [expr {$property eq "NULL" ? -1.0 : ([$property getValue] + $macro_area) / $core_area}]
+verdict utilization [expr {abs($start - $target_utilization) <= 0.005 && $utilization == $target_utilization}] \
+  [format "start %.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict aspect [expr {abs($aspect - $target_aspect) <= 0.01 && $aspect_ratio == $target_aspect}] \
+  [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+
+# macro strips and orientation
+dict for {side entry} $target_strips {
+  lassign $entry orientation wrappers
+  set strip [expr {$side eq "north" ? $north_strip : $south_strip}]
+  verdict strip_$side [expr {[lsort $strip] eq [lsort $wrappers]}] "settings list [join $strip {, }]"
+  foreach wrapper $wrappers {
+    set inst [macro $wrapper]
+    if {$inst eq ""} {
+      verdict orientation 0 "$wrapper holds no macro"
+      continue
+    }
+    set box [$inst getBBox]
+    set flush [expr {$side eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend pin_y [[$iterm getBBox] yMin] }
+    }
+    set pins_low [expr {[tcl::mathfunc::max {*}$pin_y] < [$box yMin] + [$box getDY] / 2}]
+    set facing [expr {$side eq "north" ? $pins_low : !$pins_low}]
+    verdict orientation [expr {[$inst getOrient] eq $orientation && $flush && $facing}] \
+      [format "%s %s at %.2f %.2f, %s the core edge, pins %s the band" $wrapper [$inst getOrient] \
+        [um [$box xMin]] [um [$box yMin]] [expr {$flush ? "flush with" : "off"}] [expr {$facing ? "facing" : "away from"}]]
+  }
+}
+foreach {wrapper edge} {u_code_ram0 west u_code_ram1 west u_record_ram2 east} {
+  set box [[macro $wrapper] getBBox]
+  set flush [expr {$edge eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+  verdict edge $flush "$wrapper on the $edge core edge"
+}
+
+# keep-outs
+set halo [expr {round($macro_halo * $micron)}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {$x > [$m xMin] - $halo && $x < [$m xMax] + $halo && $y > [$m yMin] - $halo && $y < [$m yMax] + $halo} {
+      lappend intruders "[$inst getName] near [$macro getName]"
+    }
+  }
+}
+verdict halo [expr {![llength $intruders]}] \
+  "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 4]"
+verdict channel_setting [expr {$narrow_channel == $target_channel}] "channels under $narrow_channel um are blocked"
+foreach strip [list $north_strip $south_strip] {
+  set boxes [lsort -integer -index 0 [lmap wrapper $strip {
+    set b [[macro $wrapper] getBBox]
+    list [$b xMin] [$b xMax] [$b yMin] [$b yMax] $wrapper
+  }]]
+  foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+    set gap [um [expr {[lindex $east 0] - [lindex $west 1]}]]
+    if {$gap >= $target_channel} continue
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$blockage isSoft] && [$b xMin] <= [lindex $west 1] && [$b xMax] >= [lindex $east 0]} { set covered 1 }
+    }
+    verdict channel $covered [format "%.2f um between %s and %s" $gap [lindex $west 4] [lindex $east 4]]
+  }
+}
+set east [[macro u_record_ram2] getBBox]
+set east_area [expr {double([$core xMax] - [$east xMin]) * ([$east yMin] - $halo - [$core yMin])}]
+set blocked 0.0
+foreach blockage [$block getBlockages] {
+  set b [$blockage getBBox]
+  if {![$blockage isSoft] && [$b xMin] >= [$east xMin] && [$b yMax] <= [$east yMin]} {
+    set blocked [expr {$blocked + double([$b getDX]) * [$b getDY]}]
+  }
+}
+set cap [expr {100.0 * (1.0 - $blocked / $east_area)}]
+verdict density_cap [expr {$cap <= $east_density + 1.0 && $east_density < 100}] \
+  [format "east of the report port %.0f%% of the rows stay open for placement" $cap]
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]
+verdict spares [expr {$spares > 1}] "$spares spare cells and their tie"
+
+# pin sides
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $target_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set expected $side }
+    }
+  }
+  set box [$bterm getBBox]
+  set side [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" :
+                  [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+  set over_macro 0
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {$side in {north south} && [$box xMax] > [$m xMin] && [$box xMin] < [$m xMax] &&
+        ($side eq "north" ? [$m yMax] == [$core yMax] : [$m yMin] == [$core yMin])} { set over_macro 1 }
+  }
+  if {$side ne $expected || $over_macro} { lappend misplaced "$name on $side" }
+  incr counted
+}
+verdict pin_side [expr {![llength $misplaced]}] "$counted pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# routing layers
+set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $target_supply_layer] getRoutingLevel]
+verdict layer_setting [expr {[lindex $signal_layers 1] eq $target_top_layer && $supply_layer eq $target_supply_layer}] \
+  "signals up to [lindex $signal_layers 1], supply pins on $supply_layer"
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$supply ? $level != $supply_level : $level > $top_level || $level < 1} {
+        lappend wrong "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} { lappend wrong "[$net getName] strap on [$layer getName]" }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        lappend wrong "[$net getName] wire on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+verdict layer [expr {![llength $wrong]}] "[llength $wrong] shapes off their layers [lrange $wrong 0 4]"
+
+# scan chains
+set scan_cells [lmap inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { set inst } else continue
+}]
+if {![llength $scan_cells]} {
+  puts "NOTE chains: the design holds no scan cells yet, so no chain is traced"
+} else {
+  set chained 0
+  set broken {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    while {$net ne "NULL"} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+      }
+      if {$next eq ""} break
+      incr length
+      set last $next
+      set net [[$next findITerm Q] getNet]
+    }
+    set ends [expr {$net ne "NULL" && [$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"}]
+    if {!$ends || [string match *sync*stage* [$last getName]]} { lappend broken $chain }
+    incr chained $length
+  }
+  verdict chains [expr {![llength $broken] && $chained == [llength $scan_cells]}] \
+    "$chained of [llength $scan_cells] scan cells on 8 chains, broken [join $broken {, }]"
+}
+
+# band utilization by stretch
+set x0 [um [$core xMin]]
+set bins [expr {int(ceil([um [$core dx]]))}]
+set cells [lrepeat $bins 0.0]
+set room [lrepeat $bins 0.0]
+proc spread {listname xmin xmax height} {
+  upvar $listname bins
+  set first [expr {max(0, int(floor($xmin - $::x0)))}]
+  set last [expr {min([llength $bins] - 1, int(floor($xmax - $::x0)))}]
+  for {set i $first} {$i <= $last} {incr i} {
+    set overlap [expr {min($xmax, $::x0 + $i + 1) - max($xmin, $::x0 + $i)}]
+    if {$overlap > 0} { lset bins $i [expr {[lindex $bins $i] + $overlap * $height}] }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  spread room [um [$box xMin]] [um [$box xMax]] [um [$box dy]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  spread cells [um [$box xMin]] [um [$box xMax]] [um [$box getDY]]
+}
+set width [expr {int($target_stretch)}]
+set worst 0.0
+set worst_at 0
+for {set start 0} {$start + $width <= $bins} {incr start 10} {
+  set used [tcl::mathop::+ {*}[lrange $cells $start [expr {$start + $width - 1}]]]
+  set free [tcl::mathop::+ {*}[lrange $room $start [expr {$start + $width - 1}]]]
+  if {$free > 0 && $used / $free > $worst} {
+    set worst [expr {$used / $free}]
+    set worst_at $start
+  }
+}
+puts "stretch  from um  to um  cells um2  rows um2  utilization"
+for {set start 0} {$start < $bins} {incr start $width} {
+  set end [expr {min($bins, $start + $width) - 1}]
+  set used [tcl::mathop::+ {*}[lrange $cells $start $end]]
+  set free [tcl::mathop::+ {*}[lrange $room $start $end]]
+  puts [format "%7d  %7.0f  %5.0f  %9.0f  %8.0f  %10.1f%%" [expr {$start / $width}] [expr {$x0 + $start}] \
+    [expr {$x0 + $end + 1}] $used $free [expr {$free > 0 ? 100.0 * $used / $free : 0}]]
+}
+verdict stretch_setting [expr {$stretch == $target_stretch && $stretch_limit == $target_stretch_limit}] \
+  "$stretch um stretches at most [expr {100 * $stretch_limit}]%"
+verdict stretch [expr {$worst <= $target_stretch_limit}] \
+  [format "densest %d um stretch from %.0f um at %.1f%%" $width [expr {$x0 + $worst_at}] [expr {100 * $worst}]]
+
+if {$failures} { error "$failures floorplan checks failed" }

@@ -1,0 +1,43 @@
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+CLOCK_DB ?= $(FLOW_BUILD)/cts.odb
+PORT_DB ?= $(FLOW_BUILD)/place.odb
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: xcheck xcheck-bad clock-check clock-check-bad port-check port-check-bad
+
+xcheck:
+	tests/xcheck/xcheck.sh rtl $(CHECKS_BUILD)/xcheck
+
+# a copy of the RTL with ahb_irq left out of its reset must fail on that output, and on nothing else
+xcheck-bad:
+	rm -rf $(CHECKS_BUILD)/xcheck-bad
+	mkdir -p $(CHECKS_BUILD)/xcheck-bad
+	cp -r rtl $(CHECKS_BUILD)/xcheck-bad/
+	patch -s -d $(CHECKS_BUILD)/xcheck-bad -p1 < tests/cases/xcheck_unreset_irq.patch
+	if tests/xcheck/xcheck.sh $(CHECKS_BUILD)/xcheck-bad/rtl $(CHECKS_BUILD)/xcheck-bad; then exit 1; else test $$? -eq 1; fi
+	grep -q '^XCHECK FAIL ahb_irq ' $(CHECKS_BUILD)/xcheck-bad/xcheck.log
+	test $$(grep -c '^XCHECK FAIL [a-z_]* at ' $(CHECKS_BUILD)/xcheck-bad/xcheck.log) -eq 1
+
+clock-check: $(CLOCK_DB)
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(CLOCK_DB) $(CHECK_OPENROAD) tests/clock/clock_check.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_check.log
+
+# no tree of this size meets a skew limit of 1 ps
+clock-check-bad: $(CLOCK_DB)
+	mkdir -p $(CHECKS_BUILD)
+	! CHECK_DB=$(CLOCK_DB) CHECK_SKEW_LIMIT=0.001 $(CHECK_OPENROAD) tests/clock/clock_check.tcl \
+	  > $(CHECKS_BUILD)/clock_check_bad.log 2>&1
+	grep -E '^FAIL skew' $(CHECKS_BUILD)/clock_check_bad.log
+
+port-check: $(PORT_DB)
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(PORT_DB) CHECK_REPORTS=$(CHECKS_BUILD)/port_check $(CHECK_OPENROAD) tests/ports/port_check.tcl 2>&1 | tee $(CHECKS_BUILD)/port_check.log
+
+# a budget of the whole period leaves every stream path negative
+port-check-bad: $(PORT_DB)
+	mkdir -p $(CHECKS_BUILD)
+	! CHECK_DB=$(PORT_DB) CHECK_BUDGET=1.0 CHECK_REPORTS=$(CHECKS_BUILD)/port_check_bad $(CHECK_OPENROAD) tests/ports/port_check.tcl \
+	  > $(CHECKS_BUILD)/port_check_bad.log 2>&1
+	for group in aiding_inputs aiding_outputs report_inputs report_outputs; do \
+	  grep "^FAIL $$group: worst slack -" $(CHECKS_BUILD)/port_check_bad.log; done
