@@ -93,6 +93,10 @@ module peak_search #(
     // divider
     logic [3:0]  divide_step;
     logic signed [21:0] denominator;
+    logic [19:0] picked_power;
+    logic [19:0] picked_left;
+    logic [19:0] picked_right;
+    logic [4:0]  picked_tap;
     logic        negative;
     logic        no_offset;
     logic [25:0] remainder;
@@ -221,7 +225,7 @@ module peak_search #(
                     pick        <= '0;
                 end
                 DIVIDE: begin
-                    if (divide_step == 4'd9) begin
+                    if (divide_step == 4'd10) begin
                         divide_step <= '0;
                         pick        <= pick + 3'd1;
                         if (pick == 3'd7) begin
@@ -393,21 +397,31 @@ module peak_search #(
     end
 
     // sub-tap offset, with the clamp taken from the first quotient bit
-    assign denominator = $signed({1'b0, entry_power[pick], 1'b0}) - $signed({2'b0, entry_left[pick]})
-                         - $signed({2'b0, entry_right[pick]});
+    assign denominator = $signed({1'b0, picked_power, 1'b0}) - $signed({2'b0, picked_left})
+                         - $signed({2'b0, picked_right});
+
+    // the picked entry is registered first, since its selection and the subtraction do not fit one cycle
+    always_ff @(posedge clk) begin
+        if (state == DIVIDE && divide_step == 4'd0) begin
+            picked_power <= entry_power[pick];
+            picked_left  <= entry_left[pick];
+            picked_right <= entry_right[pick];
+            picked_tap   <= entry_tap[pick];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (state == DIVIDE) begin
-            if (divide_step == 4'd0) begin
-                negative  <= entry_left[pick] > entry_right[pick];
-                if (entry_left[pick] > entry_right[pick])
-                    remainder <= {entry_left[pick] - entry_right[pick], 6'd0};
+            if (divide_step == 4'd1) begin
+                negative  <= picked_left > picked_right;
+                if (picked_left > picked_right)
+                    remainder <= {picked_left - picked_right, 6'd0};
                 else
-                    remainder <= {entry_right[pick] - entry_left[pick], 6'd0};
+                    remainder <= {picked_right - picked_left, 6'd0};
                 divisor   <= {denominator[20:0], 7'd0};
-                no_offset <= entry_tap[pick] == '0 || entry_tap[pick] == LAST_TAP || denominator <= 0;
+                no_offset <= picked_tap == '0 || picked_tap == LAST_TAP || denominator <= 0;
                 quotient  <= '0;
-            end else if (divide_step <= 4'd8) begin
+            end else if (divide_step >= 4'd2 && divide_step <= 4'd9) begin
                 if (fits)
                     remainder <= trial;
                 quotient <= {quotient[6:0], fits};
@@ -431,7 +445,7 @@ module peak_search #(
     end
 
     always_ff @(posedge clk) begin
-        if (state == DIVIDE && divide_step == 4'd9)
+        if (state == DIVIDE && divide_step == 4'd10)
             entry_offset[pick] <= offset;
     end
 

@@ -1,0 +1,81 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 8.51 [get_ports core_clk]
+set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
+
+create_clock -name sample_clk -period 122.19 [get_ports sample_clk]
+set_clock_uncertainty -setup 3.666 [get_clocks sample_clk]
+
+create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
+
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan held off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers, loads and variation
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# samples
+set outside [at_mean_arrival sample_clk]
+set samples [get_ports {fe_sample_i[*] fe_sample_q[*] fe_sample_valid}]
+set_input_delay {*}$outside -max 61.095 $samples
+set_input_delay {*}$outside -min 0.0 $samples
+
+# AHB-Lite, with the fabric reset timed as one of its inputs
+set outside [at_mean_arrival fabric_clk]
+set ahb_inputs [get_ports -filter "direction == input" {ahb_* fabric_rst_n}]
+set ahb_outputs [get_ports -filter "direction == output" {ahb_*}]
+set_input_delay {*}$outside -max 9.0 $ahb_inputs
+set_input_delay {*}$outside -min 0.0 $ahb_inputs
+set_output_delay {*}$outside -max 9.0 $ahb_outputs
+set_output_delay {*}$outside -min 0.0 $ahb_outputs
+
+# aiding and reports
+set outside [at_mean_arrival core_clk]
+set stream_inputs [get_ports -filter "direction == input" {aid_* rpt_*}]
+set stream_outputs [get_ports -filter "direction == output" {aid_* rpt_*}]
+set_input_delay {*}$outside -max 3.404 $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set_output_delay {*}$outside -max 3.404 $stream_outputs
+set_output_delay {*}$outside -min 0.0 $stream_outputs
+
+# scan ports, idle in this mode
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -max 3.404 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 3.404 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# resets
+# core_rst_n and sample_rst_n are asserted at any time and only reach reset synchronisers, so their paths keep a bound instead of a cycle
+set_max_delay -ignore_clock_latency 8.51 -from [get_ports {core_rst_n sample_rst_n}]
+# their release is resynchronised in every domain, so no removal or hold check applies
+set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]
+
+# crossings
+# the Gray-coded block count enters the core through two synchronisers, so it keeps a bound instead of a cycle
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks sample_clk] -to [get_clocks core_clk]
+# a synchroniser takes the hold side of that crossing
+set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
+# enables and the code request enter the core through synchronisers, configuration and code data are held by the handshake, and the fabric reset only reaches the core's reset synchroniser, so this crossing keeps a bound instead of a cycle
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the handshake holds its data past the capture and synchronisers take the rest, so no hold check applies
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# fabric_rst_n reaches the core only at its reset synchroniser, and its arrival already spends the AHB input budget, so that path keeps the budget plus one core period
+set_max_delay -ignore_clock_latency 17.51 -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+# acknowledge and event toggles return through synchronisers and read data is held by the handshake, so this crossing keeps a bound instead of a cycle
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# the handshake holds its data past the capture and synchronisers take the rest, so no hold check applies
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -1,0 +1,54 @@
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# synthesis
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 4.0
+set core_margin 10.0
+set macro_halo 15.0
+set narrow_channel 60.0
+set sample_gap 60.0
+set bank_gap 58.0
+set report_gap 100.0
+set spare_cells {
+  sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8
+  sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4
+  sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_mux2_1
+}
+set east_density 50
+set east_opening 20.0
+
+# pins
+set north_strip {u_code_ram0 u_bank_ram0 u_record_ram0 u_record_ram2}
+set south_strip {u_code_ram1 u_sample_ram u_bank_ram1 u_record_ram1}
+set pin_layers {Metal3 Metal4}
+
+# power grid
+set rail_width 0.44
+set strap_width 3.0
+set strap_pitch 60.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# routing
+set signal_layers {Metal2 Metal5}
+set supply_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# placement
+set place_density 0.50
+set stretch 500.0
+set stretch_limit 0.60

@@ -1,0 +1,61 @@
+# reacq: Galileo E1 assisted reacquisition engine
+
+`reacq` re-finds Galileo E1 satellites inside the narrow code and Doppler window that network aiding
+supplies. Twelve search windows share one correlator of 24 taps at quarter-chip spacing over 2-bit
+samples at 8.184 Msps. The engine wipes off the E1C secondary code or the aided E1B symbols, integrates
+four frequency bins coherently and then non-coherently, and reports a ranked top eight per window with
+sub-tap interpolation. It is one flat block in IHP SG13G2 at 117.5 MHz, with eight SRAM macros.
+
+![Placed block](runs/placement-trial.png)
+
+The block is **not signed off**. It has been placed but not yet routed; the tables below say what has
+been measured and where.
+
+## Targets and results
+
+Placement figures come from commit `1740d32` (placement trial, run 3); the testbench, coverage and mutant figures from commit `142cfbf`. Records are in `runs/`.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met at placement (+0.519 ns); -0.035 ns with global-route parasitics | placement trial, run 3 |
+| Sample and fabric clocks | 8.184 MHz, 50 MHz | met at placement (+54.57 ns, +7.17 ns) | placement trial, run 3 |
+| Outline | 4:1 at 52% starting utilization | 3,832 x 958 um die, 51.99% | placement trial, run 3 |
+| Band utilization, every 500 um stretch | at most 60% | at most 48.2% | placement trial, run 3 |
+| Size | about 33,000 cells | 34,307 cells at 24 taps (area mapping) | first synthesis |
+| Spare cycles, twelve windows | at least 16% | 16.38% | testbench workload |
+| Overruns in the workload | 0 | 0 | testbench workload |
+| Testbench runs | all pass | 11 of 11 | signoff `--only bench` |
+| Coverage, lines and branches | 90% | passes | signoff `--only coverage` |
+| Mutants caught | 85% of all, 70% of control | 93% (28 of 30), 95% (19 of 20) | signoff `--only mutants` |
+| Clock skew and insertion | 0.6 ns, 2.7 ns | not built yet | |
+| Hold at the fast corner, IR drop, DRC, LVS | clean | not run yet | |
+
+## Status
+
+Closed: the specification and its review table, the reference model and its cases, the full RTL, the
+testbench with every run passing, coverage and mutants, the constraints of both modes, and the flow from
+synthesis to detailed placement with timing met at placement.
+
+Open: scan insertion, clock trees, routing, extraction, GDS and the hand-off views, and the full
+sign-off run. Every known miss is listed in `signoff/pending`.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, synthesis to global placement with its checks, floorplan check and `signoff --early` |
+| `make place` | synthesis, floorplan, power grid, global and detailed placement, into `build/flow/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
+
+Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
+Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout, the IHP SG13G2 kit in
+`$PDK_ROOT`, and Python 3.11 with numpy and pytest. `build/` may be a link to a cache folder; nothing
+under it is committed.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the signal processing, clocks, budgets, memories and floorplan.
+- `doc/interface.rst`: ports, registers, descriptor and report formats, resets and ordering.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `runs/`: the run records.
