@@ -16,7 +16,7 @@ SIGNOFF_JOBS ?= 8
 CI_BUILD ?= build/ci
 
 .PHONY: ci model-test cases-check function early synth synth-units floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad \
-        cts route gds views signoff clean-flow FORCE
+        clean-flow FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -77,14 +77,13 @@ $(B)/place.odb: $(B)/place.stamp | $(B)/global_place.odb
 $(B)/place.png: $(B)/place.stamp flow/image.tcl | $(B)/place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(B)/image.log 2>&1
 
-cts route gds views signoff:
-	@echo "make $@: this stage has no script yet; the flow ends at placement" >&2
-	@exit 1
 
 clean-flow:
 	rm -rf $(B)
 
 include tests/checks.mk
+include flow/scan.mk
+include flow/backend.mk
 
 # verification that CI runs on every landing
 model-test:

@@ -247,3 +247,50 @@ Eight chains, each within one clock domain: six in the core domain, one in the f
 the sample domain, so no lockup latch is needed. ``test_mode`` bypasses the reset synchronisers and
 enables the clock gates. No chain ends on a synchroniser's first stage. The scan ports stand in the RTL,
 with ``scan_out`` tied low until the chains are stitched after placement.
+
+Floorplan
+---------
+
+The outline is derived from the synthesised area. At 24 taps the netlist holds 851,690 um2 of cells after
+the synthesis buffers are removed, and the eight memories 998,433 um2 (five 512x64 of 784.48 x 191.34 um,
+two 512x32 of 416.64 x 191.34 um and the two-port 512x16 of 402.61 x 219.77 um). At 52% starting
+utilization the core needs 3.558 mm2, which a 4:1 die of 3,832 x 958 um gives with a 10 um margin: the
+core is 3,811.68 x 933.66 um and starts at 51.99%.
+
+The memories block Metal1 to Metal4 and have all their pins on one long edge, so they stand in two strips
+along the long edges with their pins facing the logic band between them. The north strip is placed R0
+and the south strip MX. The band is about 550 um high between the strips.
+
+======  ==========================================================================================
+Strip   West to east, in um from the core's west edge
+======  ==========================================================================================
+North   code_ram0 at 0; the aiding pocket (window state, aiding pins, core_clk pin) of 884 um;
+        bank_ram0 at 1,668; a 58 um gap; record_ram0 at 2,143; the 100 um report pin gap;
+        record_ram2 at 3,027 to the east edge
+South   code_ram1 at 0; the 60 um sample pin gap; sample_ram at 845; bank_ram1 at 1,668; a 58 um gap;
+        record_ram1 at 2,143; free to the east edge
+======  ==========================================================================================
+
+The data flows west to east along the band: registers and code access at the west end, the window state,
+replica and carrier NCO above the sample memory, the correlator groups on both sides of the banks, the
+bank accumulator between the two banks, the combiner among the record memories, and the peak search and
+report port under the report pin gap. Gaps between memories narrower than 60 um get soft placement
+blockages, and every memory has a 15 um halo. No 500 um stretch of the band may exceed 60% utilization
+after repair. East of the report port the band keeps a 50% density cap, built from 20 um strips of
+placement blockage, and 16 spare gates for the ECO.
+
+The grid uses Metal1 rails, TopMetal1 straps 3 um wide at a 60 um pitch across the die, which are the
+block's supply pins, and Metal5 straps over the memory strips that cross the memories' Metal4 supply pins.
+Signals use Metal1 to Metal5, and TopMetal2 is left to the top level. IR drop is judged with sources where
+the top level's TopMetal2 straps, at the kit's stock pitch of 75.6 um, cross the TopMetal1 pins.
+
+=============  =============================  =========================================================
+Interface      Edge                           Pins
+=============  =============================  =========================================================
+Samples        south, in the sample pin gap   ``fe_*``, ``sample_clk``, ``sample_rst_n``
+AHB-Lite       west                           ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+Scan, resets   west                           ``scan_*``, ``test_mode``, ``core_rst_n``
+Aiding         north, over the aiding pocket  ``aid_*``
+Core clock     north, east end of the pocket  ``core_clk``
+Reports        north, in the report pin gap   ``rpt_*`` (east edge after the ECO)
+=============  =============================  =========================================================

@@ -1,0 +1,1 @@
+.PHONY: cts route gds views signoff

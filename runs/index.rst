@@ -1,0 +1,17 @@
+Runs
+====
+
+One line a run that decided something. Timing is the slow corner with 5% OCV and 3% setup uncertainty;
+hold is the fast corner. Area is the standard-cell area after repair, without the memories.
+
+=====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================
+Run                    Stage reached          WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC         Area (um2)   Record
+=====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================
+size 32 / 24 taps      synthesis              not timed   not timed  not run     not run   not run     778,686 /    first-synthesis-size.rst
+                                                                                                       726,502
+placement 1, 32 taps   detailed placement     -1.192      -2.384     not run     0         not run     not recorded placement-trial.rst
+placement 2, 32 taps   detailed placement     +0.231      0          not run     0         not run     not recorded placement-trial.rst
+placement 3, 24 taps   detailed placement     +0.519      0          not run     0         not run     886,897      placement-trial.rst
+                       (global route:         (-0.035)    (-0.035)
+                       parasitics)
+=====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================
