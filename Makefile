@@ -1,7 +1,7 @@
 DESIGN_JSON ?= design.json
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 export DESIGN_JSON FLOW_BUILD THREADS FLOW_SDC
 
 SHELL := bash
@@ -15,7 +15,7 @@ rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_J
 SIGNOFF_JOBS ?= 8
 CI_BUILD ?= build/ci
 
-.PHONY: ci model-test cases-check function early synth synth-units floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad \
+.PHONY: ci ci-scan model-test cases-check function early synth synth-units floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad \
         clean-flow FORCE
 
 synth: $(B)/synth.v
@@ -54,7 +54,7 @@ synth-units: $(B)/synth.stamp flow/synth_units.tcl
 	yosys -c flow/synth_units.tcl > $(B)/synth_units.log 2>&1 || (tail -30 $(B)/synth_units.log; exit 1)
 	cat $(B)/synth_units.txt
 
-$(B)/floorplan.stamp: $(B)/synth.stamp flow/settings.tcl flow/setup.tcl flow/floorplan.tcl constraints/func.sdc FORCE
+$(B)/floorplan.stamp: $(B)/synth.stamp flow/settings.tcl flow/setup.tcl flow/floorplan.tcl constraints/func.sdc $(FLOW_SDC) FORCE
 	$(stamp)
 $(B)/floorplan.odb: $(B)/floorplan.stamp | $(B)/synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/floorplan.log
@@ -98,4 +98,8 @@ function:
 early: $(B)/global_place.odb
 	signoff run signoff/reacq.toml --early $(B)/global_place.odb -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early
 
-ci: model-test cases-check function xcheck xcheck-bad ci-flow check-floorplan-bad early
+ci: model-test cases-check function xcheck xcheck-bad ci-flow check-floorplan-bad early ci-scan
+
+# the chains are stitched at global placement, so CI checks them there
+ci-scan: $(B)/global_place.odb
+	$(MAKE) scan-check scan-check-bad check-floorplan-scan-bad SCAN_DB=$(B)/global_place.odb

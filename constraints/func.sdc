@@ -15,9 +15,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan held off in functional mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::flow_scan_free]} {
+  # scan held off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # test mode off: reset synchronisers in use, clock gates by their enables
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # drivers, loads and variation
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -51,12 +54,25 @@ set_input_delay {*}$outside -min 0.0 $stream_inputs
 set_output_delay {*}$outside -max 3.404 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
-# scan ports, idle in this mode
-set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+# scan ports, idle in this mode; each chain's ports follow its clock
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_en test_mode}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$outside -max 3.404 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 3.404 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 3.404 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+set outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$outside -max 8.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[6]}]
+
+set outside [at_mean_arrival sample_clk]
+set_input_delay {*}$outside -max 48.876 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 48.876 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # core_rst_n and sample_rst_n are asserted at any time and only reach reset synchronisers, so their paths keep a bound instead of a cycle

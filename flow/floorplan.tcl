@@ -203,4 +203,8 @@ foreach inst $srams {
 if {$failures} { error "$failures illegal macro placements" }
 check_constrained
 
+# scan flops, before the power grid
+# they follow the timing checks because their scan inputs stay open until the chains are stitched after global placement
+source flow/scan_replace.tcl
+
 write_db $build/floorplan.odb

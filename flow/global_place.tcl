@@ -3,6 +3,10 @@ load_stage pdn
 
 set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains by location
+source flow/scan_stitch.tcl
+
 detailed_placement
 check_placement -verbose
 

@@ -52,3 +52,33 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.50
 set stretch 500.0
 set stretch_limit 0.60
+
+# scan
+set scan_flop sg13g2_dfrbpq_1
+set scan_cell sg13g2_sdfrbpq_1
+set scan_chains {core_clk {0 1 2 3 4 5} fabric_clk {6} sample_clk {7}}
+# synchroniser first stages stay plain flops outside the chains, so that no chain can end on one
+set scan_excluded {*.sync_stage$*}
+
+# clock tree
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_macro_cluster_size 2
+set cts_macro_cluster_diameter 300
+set clock_insertion 2.70
+set gate_tolerance 0.05
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 150.0
+set trunk_pad sg13g2_buf_4
+set hold_margin 0.05
+
+# route
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set route_hold_margin 0.05
+set route_end_iteration 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

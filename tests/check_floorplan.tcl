@@ -15,6 +15,9 @@ set target_sides {
   south {sample_clk sample_rst_n fe_*}
   west {core_rst_n fabric_clk fabric_rst_n ahb_* scan_* test_mode}
 }
+set target_chains {core_clk {0 1 2 3 4 5} fabric_clk {6} sample_clk {7}}
+set target_sync_first {*.sync_stage$*}
+set target_clock_gate sg13g2_slgcp_1
 set limits [read [open signoff/reacq.limits.toml]]
 regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits -> target_top_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> target_supply_layer
@@ -201,35 +204,129 @@ foreach net [$block getNets] {
 verdict layer [expr {![llength $wrong]}] "[llength $wrong] shapes off their layers [lrange $wrong 0 4]"
 
 # scan chains
-set scan_cells [lmap inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { set inst } else continue
-}]
-if {![llength $scan_cells]} {
-  puts "NOTE chains: the design holds no scan cells yet, so no chain is traced"
-} else {
-  set chained 0
-  set broken {}
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set last ""
-    while {$net ne "NULL"} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}
+}
+
+# the input port behind a net, through buffers and clock gates
+proc source_port {net} {
+  set path {}
+  while {$net ne "NULL" && ![info exists ::source($net)]} {
+    lappend path $net
+    set ::source($net) ""
+    if {[llength [$net getBTerms]]} {
+      set ::source($net) [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set inst [driver $net]
+    if {$inst eq ""} break
+    if {[[$inst getMaster] getName] eq $::target_clock_gate} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set port [expr {$net eq "NULL" ? "" : $::source($net)}]
+  foreach step $path { set ::source($step) $port }
+  return $port
+}
+
+# scan cells and scan outputs that a net feeds, through buffers
+proc successors {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
       }
-      if {$next eq ""} break
-      incr length
-      set last $next
+    }
+  }
+  return $found
+}
+
+set scan_cells 0
+set plain_flops {}
+set enables {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan_cells
+    set enable [source_port [[$inst findITerm SCE] getNet]]
+    if {$enable ne "scan_en"} { lappend enables "[$inst getName] from '$enable'" }
+  } elseif {[string match sg13g2_df* $master] && ![string match $target_sync_first [$inst getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+verdict chain_setting [expr {$scan_chains eq $target_chains}] "settings give chains $scan_chains"
+
+set chained 0
+dict for {clock ports} $target_chains {
+  set lengths {}
+  foreach port $ports {
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set cells {}
+    while 1 {
+      set next [successors $net]
+      if {[llength $next] != 1} {
+        set end "broken after the last cell, which feeds [llength $next] scan inputs"
+        break
+      }
+      set next [lindex $next 0]
+      if {$next eq "scan_out\[$port\]"} {
+        set end ok
+        break
+      }
+      if {[string match scan_out* $next]} {
+        set end "ends on $next"
+        break
+      }
+      if {[info exists on_chain($next)]} {
+        set end "loops back to [$next getName]"
+        break
+      }
+      set on_chain($next) $port
+      lappend cells $next
       set net [[$next findITerm Q] getNet]
     }
-    set ends [expr {$net ne "NULL" && [$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"}]
-    if {!$ends || [string match *sync*stage* [$last getName]]} { lappend broken $chain }
-    incr chained $length
+    set foreign [lmap cell $cells {
+      set domain [source_port [[$cell findITerm CLK] getNet]]
+      if {$domain eq $clock} continue
+      list [$cell getName] $domain
+    }]
+    set last [expr {[llength $cells] ? [[lindex $cells end] getName] : "nothing"}]
+    set first_stage [string match $target_sync_first $last]
+    set detail "$port on $clock, [llength $cells] cells, [expr {$end eq "ok" ? "ends on $last" : $end}]"
+    if {[llength $foreign]} { append detail ", [llength $foreign] cells of other domains [lrange $foreign 0 2]" }
+    if {$first_stage} { append detail ", a synchroniser's first stage" }
+    verdict chain [expr {$end eq "ok" && ![llength $foreign] && !$first_stage}] $detail
+    lappend lengths [llength $cells]
+    incr chained [llength $cells]
   }
-  verdict chains [expr {![llength $broken] && $chained == [llength $scan_cells]}] \
-    "$chained of [llength $scan_cells] scan cells on 8 chains, broken [join $broken {, }]"
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  verdict chain_balance [expr {$spread <= 1}] "$clock chains of [join $lengths {, }] cells"
 }
+verdict scan_cover [expr {$scan_cells && $chained == $scan_cells && ![llength $plain_flops]}] \
+  "$chained of $scan_cells scan cells on chains, [llength $plain_flops] plain flops besides synchroniser first stages [lrange $plain_flops 0 4]"
+verdict scan_enable [expr {$scan_cells && ![llength $enables]}] \
+  "[llength $enables] scan cells not enabled from scan_en [lrange $enables 0 4]"
 
 # band utilization by stretch
 set x0 [um [$core xMin]]
