@@ -14,4 +14,8 @@ placement 2, 32 taps   detailed placement     +0.231      0          not run    
 placement 3, 24 taps   detailed placement     +0.519      0          not run     0         not run     886,897      placement-trial.rst
                        (global route:         (-0.035)    (-0.035)
                        parasitics)
+scan 1, 24 taps        detailed placement     -8.563      -479.361   not run     0         not run     1,042,230    placement-scan.rst
+scan 2, 24 taps        detailed placement     0.000       0          not run     0         not run     1,039,042    placement-scan.rst
+                       (global route:         (-0.374)    (-1.916)
+                       parasitics)
 =====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================

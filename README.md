@@ -6,21 +6,23 @@ samples at 8.184 Msps. The engine wipes off the E1C secondary code or the aided 
 four frequency bins coherently and then non-coherently, and reports a ranked top eight per window with
 sub-tap interpolation. It is one flat block in IHP SG13G2 at 117.5 MHz, with eight SRAM macros.
 
-![Placed block](runs/placement-trial.png)
+![Placed block](runs/placement-scan.png)
 
-The block is **not signed off**. It has been placed but not yet routed; the tables below say what has
-been measured and where.
+The block is **not signed off**. It has been placed with scan in but not yet routed, and the tables below
+say what has been measured and where.
 
 ## Targets and results
 
-Placement figures come from commit `1740d32` (placement trial, run 3); the testbench, coverage and mutant figures from commit `142cfbf`. Records are in `runs/`.
+Placement figures with scan come from commit `0b3d6d7` (placement with scan, run 2); the testbench, coverage and mutant figures from commit `142cfbf`. Records are in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met at placement (+0.519 ns); -0.035 ns with global-route parasitics | placement trial, run 3 |
-| Sample and fabric clocks | 8.184 MHz, 50 MHz | met at placement (+54.57 ns, +7.17 ns) | placement trial, run 3 |
+| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met at placement with scan (0.000 ns); -0.374 ns with global-route parasitics | placement with scan, run 2 |
+| Sample and fabric clocks | 8.184 MHz, 50 MHz | met at placement (+54.57 ns, +7.17 ns, before scan) | placement trial, run 3 |
 | Outline | 4:1 at 52% starting utilization | 3,832 x 958 um die, 51.99% | placement trial, run 3 |
-| Band utilization, every 500 um stretch | at most 60% | at most 48.2% | placement trial, run 3 |
+| Band utilization, every 500 um stretch | at most 60% | at most 51.6% | placement with scan, run 2 |
+| Scan | eight chains in their domains | 6 x 1,562 (one 1,563) core, 174 fabric, 43 sample; shift simulation passes | placement with scan, run 2 |
+| Stream ports at the ECO's 55% budget | slack not negative | +0.468 ns worst (rpt_ready) | placement with scan, run 2 |
 | Size | about 33,000 cells | 34,307 cells at 24 taps (area mapping) | first synthesis |
 | Spare cycles, twelve windows | at least 16% | 16.38% | testbench workload |
 | Overruns in the workload | 0 | 0 | testbench workload |
@@ -33,11 +35,10 @@ Placement figures come from commit `1740d32` (placement trial, run 3); the testb
 ## Status
 
 Closed: the specification and its review table, the reference model and its cases, the full RTL, the
-testbench with every run passing, coverage and mutants, the constraints of both modes, and the flow from
-synthesis to detailed placement with timing met at placement.
+testbench with every run passing, coverage and mutants, the constraints of both modes, scan insertion
+with its shift simulation, and the flow from synthesis to detailed placement with timing met at placement.
 
-Open: scan insertion, clock trees, routing, extraction, GDS and the hand-off views, and the full
-sign-off run. Every known miss is listed in `signoff/pending`.
+Open: clock trees, routing, extraction, GDS and the hand-off views, and the full sign-off run. Every known miss is listed in `signoff/pending`.
 
 ## Using the repository
 
