@@ -1,1 +1,56 @@
-.PHONY: cts route gds views signoff
+.PHONY: cts route gds views image signoff
+
+cts: $(B)/cts.odb
+route: $(B)/route.odb
+gds: $(B)/final.gds
+image: $(B)/route.png
+views: $(B)/views/reacq.lef
+
+kit_ref := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+
+$(B)/cts.stamp: $(B)/place.stamp flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc FORCE
+	$(stamp)
+$(B)/cts.odb: $(B)/cts.stamp | $(B)/place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/cts.log
+	FLOW_SDC=constraints/shift.sdc $(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(B)/hold_shift.log
+
+$(B)/route.stamp: $(B)/cts.stamp flow/route.tcl FORCE
+	$(stamp)
+$(B)/route.odb: $(B)/route.stamp | $(B)/cts.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
+
+$(B)/final.stamp: $(B)/route.stamp flow/finish.tcl FORCE
+	$(stamp)
+$(B)/final.odb: $(B)/final.stamp | $(B)/route.odb
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log
+
+$(B)/gds.stamp: $(B)/final.stamp flow/stream.py FORCE
+	$(stamp)
+$(B)/final.gds: $(B)/gds.stamp | $(B)/final.odb
+	klayout -zz -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  -rd lefs="$(kit_ref)/sg13g2_stdcell/lef/sg13g2_tech.lef $(kit_ref)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach m,$(macros),$(kit_ref)/sg13g2_sram/lef/$(m).lef)" \
+	  -rd gds_files="$(kit_ref)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(macros),$(kit_ref)/sg13g2_sram/gds/$(m).gds)" \
+	  -rd def_file=$(B)/final.def -rd top=reacq -rd out=$@ -r flow/stream.py 2>&1 | tee $(B)/gds.log
+
+# each corner's timing view in a session of its own
+$(B)/views.stamp: $(B)/final.stamp flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+$(B)/views/reacq.lef: $(B)/views.stamp | $(B)/final.odb
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(B)/views_$$corner.log 2>&1 || { tail -20 $(B)/views_$$corner.log; exit 1; }; \
+	done
+
+$(B)/route.png: $(B)/final.stamp flow/route_image.tcl | $(B)/final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_image.tcl > $(B)/route_image.log 2>&1
+
+# the command's verdict and the project's own clock, port and scan checks, on the routed database
+# every check runs, and the target fails at the end if any of them failed
+SIGNOFF_OUT ?= build/signoff/full
+signoff: $(B)/final.gds $(B)/views/reacq.lef
+	rm -f $(B)/signoff.failed
+	signoff run signoff/reacq.toml -j 8 --out $(SIGNOFF_OUT) || touch $(B)/signoff.failed
+	$(MAKE) clock-check port-check CLOCK_DB=$(B)/final.odb PORT_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef || touch $(B)/signoff.failed
+	$(MAKE) scan-check SCAN_DB=$(B)/final.odb || touch $(B)/signoff.failed
+	test ! -e $(B)/signoff.failed

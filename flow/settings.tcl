@@ -82,3 +82,4 @@ set antenna_margin 10
 set route_hold_margin 0.05
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set backend_sdc constraints/func.sdc

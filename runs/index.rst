@@ -18,4 +18,7 @@ scan 1, 24 taps        detailed placement     -8.563      -479.361   not run    
 scan 2, 24 taps        detailed placement     0.000       0          not run     0         not run     1,039,042    placement-scan.rst
                        (global route:         (-0.374)    (-1.916)
                        parasitics)
+route 1, no scan       routed, GDS, sign-off  +0.489      0          -0.141      0         0 (extra   977,165      route-first.rst
+(placement 3)          partly run                                                          rules not
+                                                                                           finished)
 =====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================

@@ -1,0 +1,232 @@
+source flow/setup.tcl
+# from the tree on, the functional constraints hold the scan controls still, and shift-mode hold is
+# mended in a session of its own, since with test_mode free it reaches every domain's resets as data
+set ::env(FLOW_SDC) $backend_sdc
+load_stage place
+set_routing_layers -signal [join $signal_layers -]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# clocks propagated from here on
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# sinks of the core clock, by the clock gate in front of them
+# a pin whose cell passes the clock on is part of the tree, every other pin is a sink
+proc clock_groups {port} {
+  set groups [dict create]
+  set pending [list [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]] free]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net group
+    set pending [lrange $pending 0 end-1]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        lappend pending [list [get_nets -of_objects $output] $group]
+      } elseif {$master eq "sg13g2_slgcp_1" && [get_property $pin lib_pin_name] eq "CLK"} {
+        lappend pending [list [get_nets -of_objects $output] [get_full_name $cell]]
+      } else {
+        dict lappend groups $group $pin
+      }
+    }
+  }
+  return $groups
+}
+
+# late arrival at the slow corner, which carries the 5% late derate
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  expr {$total / [llength $pins] / 1.05}
+}
+
+# gated branches
+# the tree builder balances a clock gate's branch against the free tree from its own delay model, which left
+# whole branches up to 0.3 ns early or late, so an early branch gets buffers between its gate and its tree,
+# and a late gate moves up one level of the tree
+proc skip_stage {gate} {
+  set net [get_nets -of_objects [get_pins $gate/CLK]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $driver]} { return 0 }
+  set cell [get_cells -of_objects $driver]
+  if {![string match sg13g2_buf* [get_property [get_lib_cells -of_objects $cell] name]]} { return 0 }
+  set upstream [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  if {[llength [get_pins -of_objects $upstream -filter "direction == input"]] >= $::cts_cluster_size} { return 0 }
+  set old_net [sta::sta_to_db_net $net]
+  set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $upstream]
+  if {[llength [$old_net getITerms]] == 1} {
+    odb::dbInst_destroy [sta::sta_to_db_inst $cell]
+    odb::dbNet_destroy $old_net
+  }
+  return 1
+}
+set added 0
+set removed 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set groups [clock_groups core_clk]
+  set free_mean [late_mean [dict get $groups free]]
+  set offsets {}
+  dict for {gate pins} $groups {
+    if {$gate ne "free"} { dict set offsets $gate [expr {[late_mean $pins] - $free_mean}] }
+  }
+  set changes 0
+  dict for {gate offset} $offsets {
+    set pins [dict get $groups $gate]
+    if {$pass == 0 || abs($offset) > $gate_tolerance} {
+      puts [format "pass %d: branch %s, %d sinks, %+.3f ns from the free tree" $pass $gate [llength $pins] $offset]
+    }
+    if {$offset < -$gate_tolerance} {
+      set gclk [get_nets -of_objects [get_pins -of_objects [get_cells $gate] -filter "direction == output"]]
+      set load [lindex [get_pins -of_objects $gclk -filter "direction == input"] 0]
+      set location [[sta::sta_to_db_inst [$load instance]] getLocation]
+      set name clkbalance_$added
+      insert_buffer -net $gclk -buffer_cell $trunk_pad -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
+      incr added
+      incr changes
+    } elseif {$offset > $gate_tolerance && [skip_stage $gate]} {
+      incr removed
+      incr changes
+    }
+  }
+  if {!$changes} break
+  estimate_parasitics -placement
+}
+puts "gated branches: $added buffers added, $removed gates moved up"
+
+# clock nets above the fanout limit get one more level, eight loads a buffer in order of position
+proc clock_nets {port} {
+  set nets {}
+  set pending [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend nets $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $nets
+}
+set split 0
+foreach port {core_clk sample_clk fabric_clk} {
+  foreach net [clock_nets $port] {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set placed {}
+    foreach pin $loads {
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      lappend placed [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}] $pin]
+    }
+    set placed [lsort -real -index 0 $placed]
+    for {set i 0} {$i < [llength $placed]} {incr i $cts_cluster_size} {
+      set group [lrange $placed $i [expr {$i + $cts_cluster_size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+      insert_buffer -net $net -load_pins [lmap entry $group { lindex $entry 2 }] -buffer_cell [lindex $cts_buffers end] \
+        -location [list $x $y] -buffer_name clksplit_$split -net_name clksplit_${split}_net
+      incr split
+    }
+  }
+}
+puts "clock nets over the fanout limit: $split buffers added"
+estimate_parasitics -placement
+# trunk from the pin into the band
+# the stages are placed along the pin's column to the band's top edge and on to the roots of the tree,
+# and inserted from the far end, since each insert_buffer goes between the port and everything below it
+proc sram_bottom {} {
+  set y {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} { lappend y [[$inst getBBox] yMin] }
+  }
+  tcl::mathfunc::min {*}$y
+}
+set port_net [[$block findBTerm core_clk] getNet]
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
+set pin_y [expr {[$pin_box yMin] / double($micron)}]
+set band_y [expr {[sram_bottom] / double($micron) - $macro_halo}]
+set root_x 0.0
+set root_y 0.0
+set roots [$port_net getITerms]
+foreach iterm $roots {
+  set location [[$iterm getInst] getLocation]
+  set root_x [expr {$root_x + [lindex $location 0] / double($micron) / [llength $roots]}]
+  set root_y [expr {$root_y + [lindex $location 1] / double($micron) / [llength $roots]}]
+}
+set corners_of_trunk [list [list $pin_x $pin_y] [list $pin_x $band_y] [list $root_x $root_y]]
+set stages {}
+foreach from [lrange $corners_of_trunk 0 end-1] to [lrange $corners_of_trunk 1 end] {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set t [expr {($i + 0.5) / $count}]
+    lappend stages [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+  }
+}
+set index [llength $stages]
+foreach stage [lreverse $stages] {
+  incr index -1
+  insert_buffer -net core_clk -buffer_cell $trunk_buffer -location $stage \
+    -buffer_name clktrunk_$index -net_name clktrunk_${index}_net
+}
+estimate_parasitics -placement
+
+# delay on the trunk's lowest stage, up to the insertion that the neighbours are balanced to
+set sinks [concat {*}[dict values [clock_groups core_clk]]]
+set padding 0
+set last [lindex $stages end]
+while {$clock_insertion - [late_mean $sinks] > $gate_tolerance && $padding < 10} {
+  insert_buffer -net [get_nets clktrunk_[expr {[llength $stages] - 1}]_net] -buffer_cell $trunk_pad \
+    -location $last -buffer_name clkpad_$padding -net_name clkpad_${padding}_net
+  incr padding
+  estimate_parasitics -placement
+}
+puts [format "core clock trunk: %d stages, %d delay buffers, mean insertion %.3f ns over %d sinks" \
+  [llength $stages] $padding [late_mean $sinks] [llength $sinks]]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# timing repair with the tree in place
+# a scan control held by case analysis is constant, and repair_design would skip its net
+catch {unset_case_analysis [get_ports {scan_en test_mode}]}
+repair_design
+read_constraints $::env(FLOW_SDC)
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_constrained
+write_db $build/cts.odb
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,47 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set views $build/views
+file mkdir $views
+set_thread_count $::env(THREADS)
+set corner $::env(VIEW_CORNER)
+
+# one corner a session, or the fast view takes the slow clock-to-output
+define_corners $corner
+read_db $build/final.odb
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner].lib
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/[$master getName]_[dict get $sram_corners $corner].lib
+    }
+  }
+}
+
+# the views are timed without the ports' driving cell, which write_timing_model would count into every arc
+set ::clock_tree_built 1
+set sdc [read [open constraints/func.sdc]]
+regsub -all -line {^set_driving_cell .*$} $sdc {} sdc
+set file [open $views/reacq_view_$corner.sdc w]
+puts $file $sdc
+close $file
+read_sdc $views/reacq_view_$corner.sdc
+
+# parasitics
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/reacq_$corner.spef
+# timed from the SPEF as written, which reads slower than the extraction held in the session
+read_spef $views/reacq_$corner.spef
+
+write_timing_model -library_name reacq_$corner -cell_name reacq $views/reacq_$corner.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# corner-free views, once
+if {$corner eq [lindex [dict keys $corners] 0]} {
+  write_verilog $views/reacq.v
+  write_abstract_lef -bloat_occupied_layers $views/reacq.lef
+  foreach mode {func shift} {
+    file copy -force constraints/$mode.sdc $views/reacq_$mode.sdc
+  }
+}
