@@ -50,8 +50,8 @@ B1    high      If the ECO's 55% budgets stand in the ECO               The ECO'
 B2    high      The correlator needs about 0.24 mm2 of cells in a      Revised strip arrangement, four correlator   floorplan check on the placed
                 planned 0.18 mm2 group, and the band west of the banks  groups with registered input copies, and a   design
                 reached about 75% after repair.                         60% cap on every 500 um stretch of the band.
-B3    medium    The limits bound neither the 0.6 ns skew nor the        The project's clock script measures both     open: the clock script comes
-                2.7 ns insertion.                                       over every core sink and fails outside       with the clock tree
+B3    medium    The limits bound neither the 0.6 ns skew nor the        The project's clock script measures both     ``make clock-check`` on every
+                2.7 ns insertion.                                       over every core sink and fails outside       routed run
                                                                         2.55 to 2.85 ns or beyond 0.6 ns of skew.
 B4    medium    A block is 14,701.9 cycles, so 16.0% spare leaves 61    The plan states 61 and counts dump stalls,   ``workload`` (FIGURE
                 overhead cycles, and dump stalls may average 24.        and the workload spans a whole epoch.        spare_pct, FIGURE overruns)

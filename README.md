@@ -8,12 +8,12 @@ sub-tap interpolation. It is one flat block in IHP SG13G2 at 117.5 MHz, with eig
 
 ![Placed block](runs/placement-scan.png)
 
-The block is **not signed off**. It has been placed with scan in but not yet routed, and the tables below
-say what has been measured and where.
+The block is **not signed off**. It is placed with scan in; a first routed block, taken from the placement
+before scan, has been through the sign-off in part. The tables below say what has been measured and where.
 
 ## Targets and results
 
-Placement figures with scan come from commit `0b3d6d7` (placement with scan, run 2); the testbench, coverage and mutant figures from commit `142cfbf`. Records are in `runs/`.
+Placement figures with scan come from commit `0b3d6d7` (placement with scan, run 2), the first routed block from commit `82b40be` run on the placement of `1740d32`; the testbench, coverage and mutant figures from commit `142cfbf`. Records are in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -29,8 +29,13 @@ Placement figures with scan come from commit `0b3d6d7` (placement with scan, run
 | Testbench runs | all pass | 11 of 11 | signoff `--only bench` |
 | Coverage, lines and branches | 90% | passes | signoff `--only coverage` |
 | Mutants caught | 85% of all, 70% of control | 93% (28 of 30), 95% (19 of 20) | signoff `--only mutants` |
-| Clock skew and insertion | 0.6 ns, 2.7 ns | not built yet | |
-| Hold at the fast corner, IR drop, DRC, LVS | clean | not run yet | |
+| Core clock insertion and skew | 2.55 to 2.85 ns, at most 0.6 ns | 2.635 ns, 0.421 ns (no scan); 3.133 ns, 0.409 ns at the clock stage with scan | first routed block |
+| Setup after routing, func, slow | not negative | +0.489 ns (no scan) | first routed block |
+| Hold after routing, fast | not negative | -0.141 ns on record_ram0's inputs (no scan) | first routed block |
+| Router violations, overflow | 0 | 0, 0 | first routed block |
+| Static IR drop per rail | at most 3% | 0.07% VDD, 0.06% VSS | first routed block |
+| DRC, LVS | clean | main rules 0 markers, LVS clean; extra rules not finished | first routed block |
+| Antennas | none | 2 nets (ratios 316 and 234) | first routed block |
 
 ## Status
 
@@ -38,14 +43,18 @@ Closed: the specification and its review table, the reference model and its case
 testbench with every run passing, coverage and mutants, the constraints of both modes, scan insertion
 with its shift simulation, and the flow from synthesis to detailed placement with timing met at placement.
 
-Open: clock trees, routing, extraction, GDS and the hand-off views, and the full sign-off run. Every known miss is listed in `signoff/pending`.
+Open: the routed block with scan (its clock tree is 0.28 ns too long), hold into record_ram0, two
+antenna nets, the full sign-off run on one database, and the ECO. Every known miss is listed in
+`signoff/pending`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, synthesis to global placement with its checks, floorplan check and `signoff --early` |
-| `make place` | synthesis, floorplan, power grid, global and detailed placement, into `build/flow/` |
+| `make place` | synthesis, floorplan, power grid, scan, global and detailed placement, into `build/flow/` |
+| `make route gds views` | clock tree, routing, fill, GDS and the hand-off views |
+| `make signoff` | the `signoff` command on the routed database, with the project's clock, port and scan checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
 
