@@ -68,4 +68,5 @@ under it is committed.
 - `doc/plan.rst`: the specification, with the signal processing, clocks, budgets, memories and floorplan.
 - `doc/interface.rst`: ports, registers, descriptor and report formats, resets and ordering.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: what the top level provides around the block.
 - `runs/`: the run records.
