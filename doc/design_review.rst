@@ -2,9 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it: ordinary operation (O),
-limits, errors and mode changes (L), and the budgets (B). Each finding below was shown with a failing
+limits, errors and mode changes (L), and the budgets (B). A second reading of the plan against the
+requirements added the R rows. Each finding below was shown with a failing
 case. The plan carries every fix, and the table names the test or run that covers it. A run named in the
-last column is a run of the top-level testbench unless it says otherwise.
+last column is a run of the top-level testbench unless it says otherwise. Some runs play several
+generated cases in turn (``single``, ``pair`` and ``retag`` in one, ``rowend`` and ``retag_wrap`` in
+another), and the table names the case.
 
 ====  ========  ======================================================  ===========================================  ==============================
 ID    Severity  Failing case                                            Fix, or reason for none                      Covered by
@@ -55,6 +58,27 @@ B3    medium    The limits bound neither the 0.6 ns skew nor the        The proj
                                                                         2.55 to 2.85 ns or beyond 0.6 ns of skew.
 B4    medium    A block is 14,701.9 cycles, so 16.0% spare leaves 61    The plan states 61 and counts dump stalls,   ``workload`` (FIGURE
                 overhead cycles, and dump stalls may average 24.        and the workload spans a whole epoch.        spare_pct, FIGURE overruns)
+R1    high      A window's feed leaves code row r at the last sample    The write-back marks the replica unprimed    ``rowend`` (row exits at the
+                of its pass, and the read of row r+1 lands after the    when a row is still on its way, the late     last four samples of a pass,
+                switch. Left in staging, the old row would feed 64 of   row is dropped at the switch, and the        row 63 to row 0)
+                the next pass's chips, in every block at that           replica is primed again before the next
+                alignment.                                              pass.
+R2    high      After a sample reset or an overrun, windows carry on    A loaded window that misses a block is       ``unload``, ``reset_sample``,
+                with phases that are a whole block stale, correlate     unloaded: it takes no pass and sends no      ``events``
+                noise into the same dwell and report it as valid.       report until it is aided again, and the
+                                                                        aiding interrupt is set.
+R3    high      Only the core tree is built to 2.7 ns. A fabric tree   The sample and fabric trees are delayed at   ``make clock-check`` on each
+                near 0.8 ns launches AHB outputs about 1.4 ns before    their pins to the same 2.7 ns, and the       of the three clocks
+                the fabric, balanced to 2.7 ns, captures the previous   clock script holds all three trees to the
+                values, and block-level hold passes.                    same limits.
+R4    medium    A descriptor accepted just after a window's pass could  Already so: each closed epoch carries its   ``retag_wrap``
+                lend its signal type, symbols and counters to the       sign, counters, block and dwell from the
+                epoch that the pass closed, while the combiner is       pass that closed it, so a later descriptor
+                still working on it.                                    changes neither the epoch nor its report.
+R5    medium    The memory table gives the record as 20, 20 and 24      The record word is coherent I in bits 63:42, ``strong25``, model check of the
+                bits, which saturates a coherent sum of 750,000 and     Q in 41:20 and power in 19:0, given once in  22-bit coherent range
+                ties the neighbouring taps that set the sub-chip        the specification and used by the combiner,
+                offset.                                                 the peak search and the model.
 ====  ========  ======================================================  ===========================================  ==============================
 
 Decisions in the specification

@@ -26,8 +26,12 @@ Signal         What the top level provides
 =============  ==============================================================================
 core_clk       117.5 MHz, shared with the measurement engine. The block's tree is built to
                2.7 ns of insertion, and the neighbours' port registers must be balanced to it.
-sample_clk     8.184 MHz from the front end, asynchronous to the other clocks.
-fabric_clk     50 MHz from the AHB-Lite fabric, asynchronous to the other clocks.
+sample_clk     8.184 MHz from the front end, asynchronous to the other clocks. Its tree is
+               delayed at the pin to the same 2.7 ns of insertion, and the front end's
+               registers must be balanced to it.
+fabric_clk     50 MHz from the AHB-Lite fabric, asynchronous to the other clocks. Its tree is
+               delayed at the pin to 2.7 ns of insertion, and the fabric's registers must be
+               balanced to it.
 core_rst_n     Asynchronous, active low. Synchronised inside the block.
 sample_rst_n   Asynchronous, active low. Synchronised inside the block.
 fabric_rst_n   The fabric's HRESETn, released in step with fabric_clk. It is not synchronised

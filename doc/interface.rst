@@ -132,6 +132,8 @@ when the block starts. The next pass of window ``w`` is over block ``N(w)``:
 
 * while block ``b`` is in progress, ``N(w) = b`` if ``w`` is in the run set of ``b`` and its pass has not
   started, and ``N(w) = b + 1`` otherwise;
+* while block ``b`` is being abandoned because a later block has completed, ``N(w)`` is the number of the
+  last block completed by the writer, for every window;
 * while no block is in progress, ``N(w)`` is the number of the block that will start next: the last block
   completed by the writer if it has not been started, else one more than that (0 before any block has
   completed).
@@ -150,7 +152,26 @@ first whole epoch, with epoch index 0, interval 0 and dwell count 0, and its sat
 correlation from the tagged block's sample 0 up to that boundary is discarded. A pass of ``w`` does not
 start while a descriptor for ``w`` is being written. A window runs in a block only when it is both
 enabled (``WIN_ENABLE``) and loaded. A loaded window keeps running over later dwells with the same
-settings until a new descriptor replaces them.
+settings until a new descriptor replaces them, for as long as it takes a pass over every block.
+
+Loss of aiding. A window's phases hold only for the block after its last pass, so a loaded window that
+misses a block is unloaded. This happens to a loaded window when:
+
+* a block starts and the window is not in its run set (``ENABLE`` or its ``WIN_ENABLE`` bit is 0);
+* the block in progress is abandoned (an overrun, ``ENABLE`` cleared or a sample reset) before the
+  window's pass has started;
+* a completed block is never started, because a later block completes first (an overrun while the
+  engine waits, or while an abandoned block finishes its pass in progress);
+* a reset of the sample domain is seen in the core domain (``BLOCK`` bit 9 rises), which unloads every
+  window.
+
+An unloaded window takes no pass until a new descriptor loads it. Its ``LOADED`` bit clears, and the
+aiding interrupt is set when a loaded window is unloaded. A descriptor for the window whose beat 3 was
+taken in or before the cycle of the event and which is written after it is dropped, whether or not the
+window was loaded. Such a drop sets the aiding interrupt and is not counted. A descriptor whose beat 3 is
+taken after the event is judged against the block numbering after it. Epochs that closed before the event are still combined, and a dwell that they complete
+is still reported. A window must therefore be enabled before its first descriptor is sent, and a window
+that is disabled for a block must be aided again.
 
 Reports
 -------
@@ -243,7 +264,7 @@ core         Every window is unloaded, and the correlator, bank accumulator, com
              and is not performed. One waiting for the core when the reset arrives also ends with ERROR.
 sample       The writer restarts with a new block. The core finishes the pass in progress, abandons the
              rest of the block in progress and the block being written when the reset arrived, and counts
-             no overrun for them. BLOCK bit 9 is set
+             no overrun for them. Every window is unloaded (see loss of aiding). BLOCK bit 9 is set
              while the reset is seen in the core domain.
 fabric       Every register returns to 0, so ENABLE and every window enable fall: the core ends the pass in
              progress and then idles. A code or core-register access waiting for the core is ended by the

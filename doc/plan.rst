@@ -65,6 +65,11 @@ which is the BOC(1,1) value of chip ``v div 4``, positive in the first half of t
 its replica from the chip that leads by ``0`` to ``8`` chips, so the replica unit keeps the leading chip
 and the eight behind it and shifts one chip in when ``C[35:24]`` advances.
 
+The chips are fed from a staging copy of one 64-chip code row, and the next row is read when the feed
+leaves it. The row read has two cycles of latency, so a pass can end with the new row still on its way.
+The window's state is then written back as unprimed, the late row is dropped at the switch, and the
+replica is primed again from the code memory before the window's next pass, which waits for it.
+
 Epochs
 ~~~~~~
 
@@ -97,7 +102,10 @@ advances. When ``e`` reaches ``E`` it returns to 0 and ``n`` advances, and when 
 dwell is complete and ``n`` returns to 0.
 
 The wipe-off sign ``s`` is bit ``x`` of the E1C secondary code ``0011100000001010110110010`` (bit 0 on
-the left) for E1C, or bit ``x`` of the descriptor's symbols for E1B. A 1 inverts the bank word.
+the left) for E1C, or bit ``x`` of the descriptor's symbols for E1B. A 1 inverts the bank word. The
+counters, the sign, the signal type and the block number travel with each closed epoch from the pass
+that closed it, so a descriptor accepted after that pass changes neither how the epoch is combined nor
+the report of a dwell that the epoch completes.
 
 Bin ``b`` (0 to 3) lies at ``(2b - 3) / 2`` bin steps, and ``BIN_STEP`` gives the bin step in 2^-8
 cycles per epoch. The phase of bin ``b`` in 2^-9 cycles and its phasor at epoch index ``e`` are::
@@ -118,7 +126,9 @@ For the signed bank word ``(I, Q)`` the rotated value is::
     yq = s (Q pc - I ps)
 
 with ``s`` as +1 or -1. A record holds, for one window, bin and tap, a coherent I and Q of 22 bits signed
-and a power of 20 bits unsigned. For each tap and bin::
+and a power of 20 bits unsigned, in one 64-bit word: I in bits 63:42, Q in bits 41:20 and the power in
+bits 19:0. A rotated epoch is at most 65,534 in size (``I pc + Q ps`` with both words at 32,767), so 25
+epochs reach 1,638,350, which a 22-bit sum holds and a 20-bit sum would not. For each tap and bin::
 
     if e == 0:   ci, cq = yi, yq
     else:        ci, cq = sat(ci + yi, 22), sat(cq + yq, 22)
@@ -192,7 +202,11 @@ Hold uncertainty is 0.05 ns everywhere, and every path carries 5% on-chip variat
 cells and nets. Budgets count from the mean arrival of the clock at the block's registers, because the
 neighbours' port registers are balanced to the core insertion delay of 2.7 ns. The core tree is built to
 2.7 ns of insertion, within 2.55 to 2.85 ns at the slow corner, with at most 0.6 ns of skew over every
-core sink, SRAM clock pins included.
+core sink, SRAM clock pins included. The sample and fabric trees are delayed at their pins to the same insertion and
+held to the same limits. Their budgets also count from their own mean arrival, and the front end's and
+the fabric's registers are balanced to 2.7 ns like the rest of the chip, so a short tree in this block
+would launch ``ahb_hrdata`` and ``ahb_hreadyout`` about 1.4 ns before the fabric captures the previous
+values, which no block-level check sees.
 
 An SRAM read leaves its data 6.4 to 6.5 ns after the clock edge at the slow corner. With 5% late derate,
 0.256 ns of uncertainty and the capture register's setup, about 1.4 ns of the 8.51 ns cycle is left, which
