@@ -41,9 +41,9 @@
     "data": ["tests/cases"],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=single", "+test=pair", "+test=strong25", "+test=retag",
+    "plusargs": ["+test=workload", "+test=single,pair,retag", "+test=strong25", "+test=rowend,retag_wrap",
                  "+test=reset_core", "+test=reset_sample", "+test=reset_fabric", "+test=registers",
-                 "+test=framing", "+test=events"]
+                 "+test=framing", "+test=events", "+test=unload"]
   },
   "spec": "doc/plan.rst",
   "model": "model/reacq_model.py",

@@ -351,6 +351,7 @@ class Engine:
         self.power = np.zeros((WINDOWS, BINS, BANK_TAPS), dtype=np.int64)
         self.reports = []
         self.events = []
+        self.aid_interrupt = False
         self.coherent_peak = 0
         self.bank_peak = 0
 
@@ -374,10 +375,32 @@ class Engine:
             return []
         return [w for w in range(WINDOWS) if self.windows[w] is not None and (self.win_enable >> w) & 1]
 
-    def run_block(self, block, nibbles):
+    # a window's phases hold only for the block after its last pass
+    def unload(self, window, block):
+        if self.windows[window] is None:
+            return
+        self.windows[window] = None
+        self.aid_interrupt = True
+        self.events.append(Event("unload", window, block, -1, -1))
+
+    # stop_after abandons the block after that many passes, as an overrun, a cleared ENABLE or a sample reset does
+    def run_block(self, block, nibbles, stop_after=None):
+        run_set = self.run_set()
+        for window in range(WINDOWS):
+            if window not in run_set:
+                self.unload(window, block)
+
         i, q = decode_samples(nibbles)
-        for window in self.run_set():
-            self.run_pass(window, block, i, q)
+        for position, window in enumerate(run_set):
+            if stop_after is not None and position >= stop_after:
+                self.unload(window, block)
+            else:
+                self.run_pass(window, block, i, q)
+
+    # a completed block that is never started, or a reset of the sample domain
+    def unload_all(self, block):
+        for window in range(WINDOWS):
+            self.unload(window, block)
 
     def run_pass(self, window, block, i, q):
         state = self.windows[window]

@@ -13,11 +13,14 @@ module aiding_port (
     input  logic [7:0]  next_block_base,
     input  logic [11:0] next_block_late,
     input  logic [11:0] window_busy,
+    input  logic        block_event,
+    input  logic [11:0] unload,
     output logic        claim,
     output logic [3:0]  claim_window,
 
     // window state
     input  logic        wb_pending,
+    input  logic [11:0] window_loaded,
     output logic        desc_valid,
     output logic [3:0]  desc_window,
     output logic [31:0] desc_phase,
@@ -72,6 +75,10 @@ module aiding_port (
     logic        on_time;
     logic        late;
     logic        acceptable;
+    logic        confirmed;
+    logic [15:0] unload_padded;
+    logic        lost;
+    logic        unloaded;
 
     logic        count_late;
     logic        count_malformed;
@@ -176,6 +183,13 @@ module aiding_port (
     assign acceptable        = (expect_beat == EXPECT_CODE) & ~malformed_first & waiting & window_free
                              & (on_time | late) & ~desc_valid;
 
+    // a block event in the check cycle sends the claim back to be judged again, since the ready that it
+    // raises lets beat 3 in after the event; from the ready cycle on, the descriptor is lost with its window
+    assign confirmed     = acceptable & (late == claim_late) & ~block_event;
+    assign unload_padded = {4'd0, unload};
+    assign lost          = claim_stage[1] & unload_padded[claim_window];
+    assign unloaded      = |(unload & window_loaded);
+
     // a claim holds the sequencer from changing the window's next block until the descriptor is written
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -194,7 +208,7 @@ module aiding_port (
                     end
                 end
                 CLAIM_CHECK: begin
-                    if (acceptable & (late == claim_late)) begin
+                    if (confirmed) begin
                         claim_stage <= CLAIM_READY;
                     end else begin
                         claim_stage <= CLAIM_NONE;
@@ -202,7 +216,10 @@ module aiding_port (
                     end
                 end
                 CLAIM_READY: begin
-                    if (!ready_taken) begin
+                    if (lost) begin
+                        claim_stage <= CLAIM_NONE;
+                        claim       <= 1'b0;
+                    end else if (!ready_taken) begin
                         claim_stage <= CLAIM_READY;
                     end else if (taken & ~marker & ~code_bad & ~claim_late) begin
                         claim_stage <= CLAIM_WRITE;
@@ -212,7 +229,7 @@ module aiding_port (
                     end
                 end
                 default: begin
-                    if (write_done) begin
+                    if (write_done | lost) begin
                         claim_stage <= CLAIM_NONE;
                         claim       <= 1'b0;
                     end
@@ -228,7 +245,7 @@ module aiding_port (
         end else if (aid_ready | desc_valid) begin
             aid_ready <= 1'b0;
         end else if (claim_stage == CLAIM_CHECK) begin
-            aid_ready <= acceptable & (late == claim_late);
+            aid_ready <= confirmed;
         end else if (claim_stage != CLAIM_NONE) begin
             aid_ready <= 1'b0;
         end else if (expect_next != EXPECT_CODE) begin
@@ -247,9 +264,9 @@ module aiding_port (
         if (!core_reset_n)
             desc_valid <= 1'b0;
         else if (taken & ~marker & (expect_beat == EXPECT_CODE) & ~malformed_first & ~code_bad & ~claim_late
-                 & (claim_stage == CLAIM_READY))
+                 & (claim_stage == CLAIM_READY) & ~lost)
             desc_valid <= 1'b1;
-        else if (write_done)
+        else if (write_done | lost)
             desc_valid <= 1'b0;
     end
 
@@ -260,7 +277,7 @@ module aiding_port (
             status_aid_malformed <= 16'd0;
             event_aid            <= 1'b0;
         end else begin
-            event_aid <= count_late | count_malformed;
+            event_aid <= count_late | count_malformed | lost | unloaded;
             if (count_late & (status_aid_late != 16'hffff))
                 status_aid_late <= status_aid_late + 16'd1;
             if (count_malformed & (status_aid_malformed != 16'hffff))

@@ -213,6 +213,8 @@ module reacq #(
     logic [7:0]  next_block_base;
     logic [11:0] next_block_late;
     logic [11:0] window_busy;
+    logic        block_event;
+    logic [11:0] unload;
 
     // correlator input and dump tags
     logic              corr_valid;
@@ -286,6 +288,8 @@ module reacq #(
         .next_block_base        (next_block_base),
         .next_block_late        (next_block_late),
         .window_busy            (window_busy),
+        .block_event            (block_event),
+        .unload                 (unload),
         .corr_valid             (corr_valid),
         .corr_dump              (corr_dump),
         .dump_window            (dump_window),
@@ -330,6 +334,7 @@ module reacq #(
         .preload_request        (preload_request),
         .preload_request_window (preload_request_window),
         .preload_drop           (preload_drop),
+        .unload                 (unload),
         .seq_pass_load          (seq_pass_load),
         .pass_end               (pass_end),
         .pass_window            (pass_window),
@@ -503,9 +508,12 @@ module reacq #(
         .next_block_base      (next_block_base),
         .next_block_late      (next_block_late),
         .window_busy          (window_busy),
+        .block_event          (block_event),
+        .unload               (unload),
         .claim                (claim),
         .claim_window         (claim_window),
         .wb_pending           (wb_pending),
+        .window_loaded        (window_loaded),
         .desc_valid           (desc_valid),
         .desc_window          (desc_window),
         .desc_phase           (desc_phase),

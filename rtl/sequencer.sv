@@ -60,6 +60,8 @@ module sequencer (
     output logic [7:0]  next_block_base,
     output logic [11:0] next_block_late,
     output logic [11:0] window_busy,
+    output logic        block_event,
+    output logic [11:0] unload,
 
     // correlator and bank accumulator
     output logic        corr_valid,
@@ -98,6 +100,8 @@ module sequencer (
     logic        link_flag;
     logic        link_up;
     logic        sample_in_reset;
+    logic        sample_reset_seen;
+    logic        sample_reset_rise;
 
     logic [7:0]  last_block;
     logic        block_seen;
@@ -111,6 +115,7 @@ module sequencer (
     logic [11:0] remaining_next;
     logic [3:0]  next_window;
     logic [11:0] run_set;
+    logic [11:0] unload_next;
 
     logic        active;
     logic        active_next;
@@ -186,6 +191,16 @@ module sequencer (
 
     assign sample_in_reset = ~link_up;
 
+    // starts high, since the link is held in reset by a core reset
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            sample_reset_seen <= 1'b1;
+        else
+            sample_reset_seen <= sample_in_reset;
+    end
+
+    assign sample_reset_rise = sample_in_reset & ~sample_reset_seen;
+
     always_ff @(posedge core_clk or negedge sample_link_reset_n) begin
         if (!sample_link_reset_n) begin
             gray_seen       <= 2'b00;
@@ -198,8 +213,8 @@ module sequencer (
         end
     end
 
-    // run set taken at the block start
-    assign run_set = cfg_enable ? (cfg_window_enable & window_loaded) : 12'd0;
+    // run set taken at the block start, without the windows still in the unload register
+    assign run_set = cfg_enable ? (cfg_window_enable & window_loaded & ~unload) : 12'd0;
 
     // head of the pass
     assign last            = &position;
@@ -211,7 +226,7 @@ module sequencer (
     assign head_sample     = current_word[3:0];
 
     // block and pass control; a claimed descriptor freezes every change of the next block number
-    assign stop_request    = in_block & (abandon | ~cfg_enable);
+    assign stop_request    = in_block & (abandon | ~cfg_enable | sample_in_reset);
     assign stop_action     = stop_request & ~claim & (remaining != 12'd0);
     assign pass_ready      = in_block & ~stop_request & (remaining != 12'd0) & word_ready
                            & preload_valid & preload_primed & (preload_window == next_window)
@@ -224,6 +239,27 @@ module sequencer (
     assign preload_drop    = stop_action | block_end;
     assign block_start     = ~in_block & pending & ~claim & ~sample_in_reset;
     assign overrun         = block_done & (in_block | (pending & ~block_start) | (block_start & (run_set != 12'd0)));
+
+    // windows that miss a block
+    always_comb begin
+        unload_next = 12'd0;
+        if (block_start)
+            unload_next = cfg_enable ? ~cfg_window_enable : 12'hfff;
+        if (stop_action)
+            unload_next = unload_next | remaining;
+        if ((block_done & pending & ~block_start) | sample_reset_rise)
+            unload_next = 12'hfff;
+    end
+
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            unload <= 12'd0;
+        else
+            unload <= unload_next;
+    end
+
+    // the block numbering or every window changes at the end of this cycle
+    assign block_event = (block_done & (pending | in_block)) | sample_reset_rise;
 
     always_comb begin
         remaining_next = remaining;
@@ -476,10 +512,11 @@ module sequencer (
     assign status_in_block     = in_block;
 
     // next block of each window, for the acceptance of descriptors
-    assign next_block_base = in_block ? block_number
+    // a block pending during a block in progress replaces the rest of it
+    assign next_block_base = (in_block & ~pending) ? block_number
                            : pending ? last_block
                            : block_seen ? last_block + 8'd1
                            : 8'd0;
-    assign next_block_late = in_block ? ~remaining : 12'd0;
+    assign next_block_late = (in_block & ~pending) ? ~remaining : 12'd0;
 
 endmodule

@@ -22,6 +22,7 @@ module window_state (
     input  logic        preload_request,
     input  logic [3:0]  preload_request_window,
     input  logic        preload_drop,
+    input  logic [11:0] unload,
     input  logic        seq_pass_load,
     input  logic        pass_end,
     input  logic [3:0]  pass_window,
@@ -122,11 +123,13 @@ module window_state (
     // window records
     for (genvar w = 0; w < 12; w++) begin : g_window
         logic             write_enable;
+        logic             desc_write;
         logic             gated_clk;
         logic [WIDTH-1:0] record;
         logic             loaded;
 
-        assign write_enable = (wb_pending & (wb_window == 4'(w))) | (desc_fire & (desc_window == 4'(w)));
+        assign desc_write   = desc_fire & (desc_window == 4'(w));
+        assign write_enable = (wb_pending & (wb_window == 4'(w))) | desc_write;
 
         clock_gate u_clock_gate (
             .clk         (core_clk),
@@ -138,10 +141,13 @@ module window_state (
         always_ff @(posedge gated_clk)
             record <= write_record;
 
-        always_ff @(posedge gated_clk or negedge core_reset_n) begin
+        // only a descriptor loads a window, and a lost block wins over a descriptor in the same cycle
+        always_ff @(posedge core_clk or negedge core_reset_n) begin
             if (!core_reset_n)
                 loaded <= 1'b0;
-            else
+            else if (unload[w])
+                loaded <= 1'b0;
+            else if (desc_write)
                 loaded <= 1'b1;
         end
 

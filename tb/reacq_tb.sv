@@ -571,7 +571,8 @@ module reacq_tb;
     traffic_running = 0;
   endtask
 
-  // workload, single, pair, strong25 and retag: one case each, always ready, compared with the model
+  // workload, strong25 and the lists single,pair,retag and rowend,retag_wrap: each case in turn, always
+  // ready, compared with the model
   // checks every report beat, AID_LATE against the case (the race descriptor either way, with the
   // matching expectation), no malformed, dropped or overrun count, and the last block number; for the
   // workload (twelve windows, real clock rates, at least one code epoch) also the spare share of core
@@ -634,6 +635,24 @@ module reacq_tb;
       if (overruns != 0)
         fail($sformatf("%0d overruns in the workload", overruns));
     end
+  endtask
+
+  // both resets of the core side cycled with the engine off, so a case in a list starts from block 0
+  task automatic restart_engine();
+    u_ahb.write(CTRL, 0);
+    u_ahb.write(WIN_ENABLE, 0);
+    checker_on = 0;
+    descriptors_done = 0;
+    core_rst_n = 0;
+    sample_rst_n = 0;
+    repeat (4) @(posedge sample_clk);
+    core_rst_n = 1;
+    #(sample_period * 0.6);
+    sample_rst_n = 1;
+    repeat (4) @(posedge sample_clk);
+    repeat (10) @(posedge core_clk);
+    u_ahb.write(IRQ_STATUS, 32'h7);
+    expect_reg(LOADED, 0, "LOADED after the restart between cases");
   endtask
 
   // first part of the reset runs: the pair case runs until a report is held in the port after its
@@ -903,8 +922,9 @@ module reacq_tb;
         // checks the cut write either performed or not (never anything else), hreadyout high, hresp and
         // ahb_irq low in the reset, a write and a read of WIN_ENABLE pipelined from the first cycle after
         // the release (OKAY, no wait state, value read back), every fabric register at 0, core registers
-        // and LOADED kept, the engine idle with ENABLE low (BUSY_CYCLES still over a block), and the case sent
-        // again after enabling gives every expected report (earlier reports are checked for form only)
+        // kept, window 4 unloaded and window 3 kept once the engine has stopped, the engine idle with ENABLE
+        // low (BUSY_CYCLES still over a block), and the case sent again after enabling gives every expected
+        // report (earlier reports are checked for form only)
         // does not check how far the block in progress got before the engine stopped
         logic [31:0] data;
         logic [31:0] old_word;
@@ -996,12 +1016,18 @@ module reacq_tb;
         expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after the fabric reset");
         expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after the fabric reset");
         if (ahb_irq) fail("ahb_irq high after the fabric reset");
-        expect_reg(LOADED, loaded_before, "LOADED after the fabric reset");
         expect_reg(AID_LATE, late_before, "AID_LATE after the fabric reset");
         expect_reg(OVERRUNS, 0, "OVERRUNS after the fabric reset");
         read_reg(spare_word, data);
         if (data !== old_word && data !== 32'h0BAD_CAFE)
           fail($sformatf("code word cut by the fabric reset reads %h, neither %h nor %h", data, old_word, 32'h0BAD_CAFE));
+
+        // the reset falls about 700 cycles into the pass of window 3 over block reset_block - 1, so the
+        // block is given up before the pass of window 4; read after the pass of window 3 has ended and
+        // before the next block completes
+        if (loaded_before != 32'h18) fail($sformatf("LOADED %h before the fabric reset, expected 18", loaded_before));
+        while (core_cycle < reset_cycle + 700) @(posedge core_clk);
+        expect_reg(LOADED, 32'h08, "LOADED once the engine has stopped after the fabric reset");
 
         // idle with ENABLE low over the completion of a block
         while (!rerun_started || core_cycle < reset_cycle + 1300) @(posedge core_clk);
@@ -1259,7 +1285,8 @@ module reacq_tb;
   // descriptors with each bad field are discarded (LOADED) and counted once each in AID_MALFORMED with
   // the aiding interrupt, while the descriptors that cut them apply; an early descriptor is taken only
   // once its block has started; a late one counts in AID_LATE and does not apply; the single case
-  // under random rpt_ready gives every expected report
+  // under random rpt_ready gives every expected report; the windows loaded here are not enabled, so
+  // the first block that starts after each of them is loaded unloads it
   // does not check a marked beat offered while beat 3 is held
   task automatic run_framing();
     logic [63:0] good [0:3];
@@ -1378,14 +1405,16 @@ module reacq_tb;
     while (u_samples.running()) @(posedge core_clk);
     drain(block_cycles() + 2000);
     expect_counters(late_expected + 1, malformed, 0, 0);
-    expect_reg(LOADED, loaded | case_windows(), "LOADED");
+    if (loaded & case_windows()) fail("framing loads a window of the case");
+    expect_reg(LOADED, case_windows(), "LOADED after blocks with the spare windows disabled");
   endtask
 
   // events: overruns and dropped reports
-  // checks that with twelve windows and far too fast a sample clock every block completed while the
+  // checks that with twelve windows and a block every 900 core cycles every block completed while the
   // one before runs counts one overrun, with the overrun interrupt and W1C, BLOCK and BUSY_CYCLES
-  // following; that rpt_ready held low while later dwells of two windows complete drops reports,
-  // counted in RPT_DROPPED with the report interrupt, and that the reports then delivered keep each
+  // following; that the first overrun, in the pass of window 0, unloads the eleven windows whose passes
+  // had not started (LOADED, aiding interrupt), so each later block takes one pass; that rpt_ready held
+  // low while later dwells of two windows complete drops reports, counted in RPT_DROPPED with the report interrupt, and that the reports then delivered keep each
   // window's dwell order with exactly the dropped dwells missing
   // does not check report contents, since the descriptors here are the bench's own
   task automatic run_events();
@@ -1413,8 +1442,10 @@ module reacq_tb;
     repeat (10) @(posedge core_clk);
     expect_reg(LOADED, case_windows(), "LOADED before the overrun test");
 
-    // overruns
-    set_sample_period(6.0);
+    // overruns: a block lasts between 5/6 and one pass, so each block completes in the pass over the
+    // block before it and never two in one pass, and after the first overrun every block holds the
+    // single pass of window 0 from the end of the pass before
+    set_sample_period(7.5);
     period_cycles = int'(1024.0 * sample_period / core_period);
     u_samples.restart_count();
     u_samples.send_blocks(0, 6);
@@ -1424,12 +1455,16 @@ module reacq_tb;
     end while (block[10]);
     expect_reg(OVERRUNS, 5, "OVERRUNS after six blocks");
     expect_reg(BLOCK, 32'h105, "BLOCK after six blocks");
+    expect_reg(LOADED, 32'h1, "LOADED after an overrun in the pass of window 0");
     read_reg(BUSY_CYCLES, busy);
-    if (busy < 5 * period_cycles + 12 * 1024 - 20 || busy > 5 * period_cycles + 12 * 1024 + 1200)
-      fail($sformatf("BUSY_CYCLES %0d, expected about %0d", busy, 5 * period_cycles + 12 * 1024));
-    expect_reg(IRQ_STATUS, 32'h1, "IRQ_STATUS after overruns");
+    if (busy < 6 * 1024 - 20 || busy > 6 * 1024 + 1200)
+      fail($sformatf("BUSY_CYCLES %0d, expected about %0d with a block every %0d cycles", busy, 6 * 1024,
+                     period_cycles));
+    expect_reg(IRQ_STATUS, 32'h3, "IRQ_STATUS after overruns");
     if (!ahb_irq) fail("ahb_irq low with the overrun bit set and enabled");
     u_ahb.write(IRQ_STATUS, 32'h1);
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after W1C of the overrun bit");
+    u_ahb.write(IRQ_STATUS, 32'h2);
     expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
     repeat (3) @(posedge fabric_clk);
     if (ahb_irq) fail("ahb_irq high after W1C");
@@ -1486,6 +1521,97 @@ module reacq_tb;
     expect_reg(OVERRUNS, 5, "OVERRUNS after the drop test");
   endtask
 
+  // unload: loss of aiding, with the unload case
+  // checks that window 6, left out of WIN_ENABLE for block 3, is unloaded (LOADED, aiding interrupt) and
+  // stays unloaded once enabled again; that block 6, completed in the pass of window 1 over block 5, counts
+  // one overrun and unloads window 2, whose pass had not started, while window 1 runs on; that every
+  // report matches the model, which leaves the same passes out (window 1 across the overrun, windows 2
+  // and 6 aided again for blocks 9 and 10); and that a sample reset in the middle of every window's dwell
+  // unloads all three with the aiding interrupt, after which six blocks give no pass (BUSY_CYCLES), no
+  // report and no window loaded, although window 1 would complete a dwell in them
+  // does not check an overrun while the engine waits, a cleared ENABLE, or a descriptor accepted before
+  // its window is unloaded
+  task automatic run_unload();
+    logic [31:0] block;
+    logic [31:0] busy_first;
+    logic [31:0] busy_second;
+    logic [31:0] windows;
+    int          reset_block;
+    int          reports_before;
+    real         period;
+
+    windows = case_windows();
+    if (windows != 32'h46 || params[3] != 32'h46)
+      fail($sformatf("case unload: windows %h and WIN_ENABLE %h, the run expects 1, 2 and 6", windows, params[3]));
+    period = sample_period;
+    reset_block = case_blocks + 1;
+    setup_case();
+    u_samples.restart_count();
+    start_phase(0, 0, 0);
+    u_samples.start(0, (reset_block + 1) * 1024);
+    fork send_case_descriptors(0, 0); join_none
+
+    // window 6 out of WIN_ENABLE for block 3
+    while (u_samples.blocks_sent < 3) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    u_ahb.write(WIN_ENABLE, params[3] & ~32'h40);
+    while (u_samples.blocks_sent < 4) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    u_ahb.write(WIN_ENABLE, params[3]);
+    expect_reg(LOADED, 32'h06, "LOADED after window 6 sat out block 3");
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after window 6 sat out block 3");
+    u_ahb.write(IRQ_STATUS, 32'h2);
+
+    // block 6 in 720 core cycles, so it completes in the pass of window 1 over block 5
+    while (u_samples.blocks_sent < 6) @(posedge sample_clk);
+    set_sample_period(6.0);
+    while (u_samples.blocks_sent < 7) @(posedge sample_clk);
+    set_sample_period(period);
+    repeat (1500) @(posedge core_clk);
+    expect_reg(OVERRUNS, 1, "OVERRUNS after block 6");
+    expect_reg(LOADED, 32'h02, "LOADED after the overrun in the pass of window 1");
+    expect_reg(IRQ_STATUS, 32'h3, "IRQ_STATUS after the overrun");
+    u_ahb.write(IRQ_STATUS, 32'h3);
+
+    // windows 2 and 6 aided again by the case
+    wait_reports("unload");
+    while (!descriptors_done) @(posedge core_clk);
+    expect_reg(LOADED, windows, "LOADED with every window aided again");
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS with every window aided again");
+
+    // sample reset 300 samples into block reset_block
+    reports_before = u_sink.report_count;
+    while (u_samples.samples_sent < reset_block * 1024 + 300) @(posedge sample_clk);
+    #(sample_period * 0.4);
+    sample_rst_n = 0;
+    repeat (1500) @(posedge core_clk);
+    read_reg(BLOCK, block);
+    if (!block[9] || block[10] || block[7:0] != reset_block - 1)
+      fail($sformatf("BLOCK %h in the sample reset, expected bit 9 and block %0d with none in progress", block,
+                     reset_block - 1));
+    expect_reg(LOADED, 0, "LOADED in the sample reset");
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after the sample reset");
+    u_samples.stop();
+    @(posedge sample_clk);
+    #(sample_period * 0.75);
+    sample_rst_n = 1;
+    repeat (6) @(posedge sample_clk);
+
+    // six blocks with nothing to run
+    read_reg(BUSY_CYCLES, busy_first);
+    u_samples.restart_count();
+    u_samples.send_blocks(0, 6);
+    repeat (block_cycles()) @(posedge core_clk);
+    read_reg(BUSY_CYCLES, busy_second);
+    expect_reg(BLOCK, 32'h100 | 32'(reset_block + 5), "BLOCK after six blocks with every window unloaded");
+    if (busy_second - busy_first >= 1024)
+      fail($sformatf("BUSY_CYCLES grew by %0d over six blocks with every window unloaded", busy_second - busy_first));
+    if (u_sink.report_count != reports_before)
+      fail($sformatf("%0d reports after the sample reset", u_sink.report_count - reports_before));
+    expect_reg(LOADED, 0, "LOADED after six blocks");
+    expect_counters(0, 0, 0, 1);
+  endtask
+
   // the case that each run draws on
   function automatic string case_of(input string run);
     case (run)
@@ -1497,18 +1623,50 @@ module reacq_tb;
   endfunction
 
   // each run is its own process, which keeps every compiled process small
-  bit started = 0;
+  bit    started = 0;
+  bit    case_run = 1;
+  string case_list [$];
+
+  function automatic void split_test();
+    int first;
+    first = 0;
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == ",") begin
+        case_list.push_back(test.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  task automatic case_limit(input string name, output real limit_ns);
+    logic [31:0] words [0:15];
+    $readmemh({"tests/cases/", name, "/params.hex"}, words);
+    limit_ns = 3.0 * words[1] * 1024.0 * words[6] / 1000.0 + 4.0e6;
+  endtask
 
   initial begin
+    real limit;
+    real total;
+    split_test();
+    foreach (case_list[k])
+      if (!(case_list[k] inside {"workload", "single", "pair", "strong25", "retag", "rowend", "retag_wrap"}))
+        case_run = 0;
     power_on_reset();
-    load_case(case_of(test));
+    load_case(case_of(case_list[0]));
     set_sample_period(params[6] / 1000.0);
+    total = 0;
+    if (case_run)
+      foreach (case_list[k]) begin
+        case_limit(case_list[k], limit);
+        total += limit;
+      end
     if (test == "events")
       start_watchdog(3.0e6);
+    else if (case_run)
+      start_watchdog(total);
     else
       start_watchdog(3.0 * case_blocks * 1024.0 * sample_period + 4.0e6);
-    if (!(test inside {"workload", "single", "pair", "strong25", "retag", "reset_core", "reset_sample",
-                       "reset_fabric", "registers", "framing", "events"})) begin
+    if (!case_run && !(test inside {"reset_core", "reset_sample", "reset_fabric", "registers", "framing", "events",
+                                    "unload"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -1517,8 +1675,23 @@ module reacq_tb;
 
   initial begin
     while (!started) @(posedge core_clk);
-    if (test inside {"workload", "single", "pair", "strong25", "retag"}) begin
-      run_case(test);
+    if (case_run) begin
+      foreach (case_list[k]) begin
+        if (k > 0) begin
+          load_case(case_list[k]);
+          set_sample_period(params[6] / 1000.0);
+          restart_engine();
+        end
+        run_case(case_list[k]);
+      end
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test == "unload") begin
+      run_unload();
       finish_run();
     end
   end

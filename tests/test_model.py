@@ -339,11 +339,123 @@ def test_descriptor_beats_round_trip():
         assert model.Descriptor.from_beats(item.beats()) == item
 
 
+# loss of aiding
+
+def aided_engine(windows, seed=21):
+    # the first epoch boundary falls in block 0 and an epoch lasts 16 blocks, so a dwell ends in block 16
+    memory = random_memory(seed)
+    engine = model.Engine(memory, taps=24, ctrl=1, win_enable=0xFFF)
+    for window in windows:
+        engine.load(descriptor(window=window, tag=0, code_phase=(4085 << 24) + (window << 20),
+                               code_rate=(1 << 22) - 1, carrier_frequency=window << 30))
+    rng = np.random.default_rng(seed)
+    blocks = rng.integers(0, 16, (24, model.BLOCK_SAMPLES))
+    return engine, blocks
+
+
+def unloads(engine):
+    return [(event.window, event.block) for event in engine.events if event.kind == "unload"]
+
+
+def test_disabled_window_is_unloaded_and_reports_nothing():
+    engine, blocks = aided_engine([0, 1])
+    reference, _ = aided_engine([0, 1])
+    for number, nibbles in enumerate(blocks):
+        engine.win_enable = 0xFFE if number == 5 else 0xFFF
+        engine.run_block(number, nibbles)
+        reference.run_block(number, nibbles)
+
+    assert unloads(engine) == [(0, 5)]
+    assert engine.aid_interrupt and not reference.aid_interrupt
+    assert engine.windows[0] is None and engine.windows[1] is not None
+    assert {report.window for report in reference.reports} == {0, 1}
+    assert [report.window for report in engine.reports] == [1]
+    assert not any(event.window == 0 and event.block > 5 for event in engine.events if event.kind != "unload")
+
+    # clearing ENABLE for a block unloads every loaded window
+    engine.enable = 0
+    engine.run_block(24, blocks[0])
+    assert unloads(engine)[1:] == [(1, 24)] and engine.run_set() == []
+
+
+def test_lost_block_unloads_the_windows_that_missed_it():
+    engine, blocks = aided_engine([2, 4, 9])
+
+    # block 3 is abandoned after the pass of window 2, so windows 4 and 9 miss it
+    for number in range(4):
+        engine.run_block(number, blocks[number], stop_after=1 if number == 3 else None)
+    assert unloads(engine) == [(4, 3), (9, 3)]
+    assert engine.run_set() == [2]
+
+    # block 4 completes but is never started, so window 2 misses it as well
+    engine.unload_all(4)
+    assert unloads(engine)[2:] == [(2, 4)]
+    engine.run_block(5, blocks[5])
+    assert engine.run_set() == [] and len(unloads(engine)) == 3
+
+    # a sample reset unloads every window
+    engine, blocks = aided_engine([0, 11])
+    engine.run_block(0, blocks[0])
+    engine.unload_all(1)
+    assert unloads(engine) == [(0, 1), (11, 1)] and engine.run_set() == []
+
+
+def test_window_aided_again_reports_as_a_fresh_one():
+    engine, blocks = aided_engine([3])
+    for number in range(4):
+        engine.win_enable = 0 if number == 2 else 0xFFF
+        engine.run_block(number, blocks[number])
+    assert unloads(engine) == [(3, 2)]
+
+    # a descriptor tagged for block 6 loads the window again, and it runs as one aided there first
+    again = descriptor(window=3, tag=6, code_phase=(4090 << 24) + 12345, code_rate=(1 << 22) - 7,
+                       carrier_frequency=-(1 << 33), coherent_epochs=1, intervals=1)
+    fresh, _ = aided_engine([])
+    for number in range(4, 24):
+        if number == 6:
+            engine.load(again)
+            fresh.load(again)
+        engine.run_block(number, blocks[number])
+        fresh.run_block(number, blocks[number])
+    assert engine.windows[3] is not None and len(unloads(engine)) == 1
+    assert engine.reports and engine.reports == fresh.reports
+    assert engine.reports[0].dwell == 0 and engine.reports[0].block > 6
+
+
 def test_sample_coding():
     i, q = model.decode_samples([0x0, 0x5, 0xA, 0xF, 0x6])
     assert list(i) == [1, 3, -1, -3, 3]
     assert list(q) == [1, 3, -1, -3, -1]
     assert list(model.encode_samples([1], [0], [0], [1])) == [0x9]
+
+
+# coherent width over a whole case
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle]
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def test_strong25_coherent_sums_pass_20_bits_without_saturating():
+    import gen_cases
+
+    case = gen_cases.strong25(gen_cases.committed_taps(CASES))
+    memory = gen_cases.code_memory(case)
+    nibbles = gen_cases.synthesize(case, memory)
+    engine = gen_cases.simulate(case, memory, nibbles, [send.applies for send in case.sends])
+
+    # beyond the signed 20-bit range and short of either 22-bit limit
+    assert 524_287 < engine.coherent_peak < (1 << 21) - 1
+    assert engine.reports and not any(report.saturated for report in engine.reports)
+
+    # the committed expectation that the bench holds the RTL to is this run, saturated bit clear
+    beats = read_hex(os.path.join(CASES, "strong25", "expect.hex"))
+    assert beats == model.expected_beats(engine.reports)
+    assert not any((header >> 39) & 1 for header in beats[::9])
 
 
 if __name__ == "__main__":
