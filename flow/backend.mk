@@ -1,7 +1,8 @@
-.PHONY: cts route gds views image signoff
+.PHONY: cts route eco gds views image signoff
 
 cts: $(B)/cts.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 gds: $(B)/final.gds
 image: $(B)/route.png
 views: $(B)/views/reacq.lef
@@ -20,9 +21,16 @@ $(B)/route.stamp: $(B)/cts.stamp flow/route.tcl FORCE
 $(B)/route.odb: $(B)/route.stamp | $(B)/cts.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
 
-$(B)/final.stamp: $(B)/route.stamp flow/finish.tcl FORCE
+$(B)/eco.stamp: $(B)/route.stamp flow/extract.tcl flow/eco_timing.tcl FORCE
 	$(stamp)
-$(B)/final.odb: $(B)/final.stamp | $(B)/route.odb
+$(B)/eco.odb: $(B)/eco.stamp | $(B)/route.odb
+	EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/extract_route.log
+	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(B)/eco.log
+	EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/extract_eco.log
+
+$(B)/final.stamp: $(B)/eco.stamp flow/finish.tcl FORCE
+	$(stamp)
+$(B)/final.odb: $(B)/final.stamp | $(B)/eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log
 
 $(B)/gds.stamp: $(B)/final.stamp flow/stream.py FORCE
@@ -38,7 +46,7 @@ $(B)/final.gds: $(B)/gds.stamp | $(B)/final.odb
 $(B)/views.stamp: $(B)/final.stamp flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 $(B)/views/reacq.lef: $(B)/views.stamp | $(B)/final.odb
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(B)/views_$$corner.log 2>&1 || { tail -20 $(B)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -47,10 +55,13 @@ $(B)/route.png: $(B)/final.stamp flow/route_image.tcl | $(B)/final.odb
 
 # the command's verdict and the project's own clock, port and scan checks, on the routed database
 # every check runs, and the target fails at the end if any of them failed
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run
 SIGNOFF_OUT ?= build/signoff/full
-signoff: $(B)/final.gds $(B)/views/reacq.lef
+SIGNOFF_FLAGS ?=
+signoff: $(B)/final.gds $(B)/views/reacq.lef $(B)/route.png
 	rm -f $(B)/signoff.failed
-	signoff run signoff/reacq.toml -j 8 --out $(SIGNOFF_OUT) || touch $(B)/signoff.failed
+	signoff run signoff/reacq.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(B)/signoff.failed
 	$(MAKE) clock-check port-check CLOCK_DB=$(B)/final.odb PORT_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef || touch $(B)/signoff.failed
 	$(MAKE) scan-check SCAN_DB=$(B)/final.odb || touch $(B)/signoff.failed
+	$(MAKE) xcheck || touch $(B)/signoff.failed
 	test ! -e $(B)/signoff.failed

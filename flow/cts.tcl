@@ -63,14 +63,16 @@ proc skip_stage {gate} {
   if {![string match sg13g2_buf* [get_property [get_lib_cells -of_objects $cell] name]]} { return 0 }
   set upstream [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   if {[llength [get_pins -of_objects $upstream -filter "direction == input"]] >= $::cts_cluster_size} { return 0 }
-  set old_net [sta::sta_to_db_net $net]
+  # a buffer that drives only this gate goes, through the resizer, so that the parasitics stay consistent
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+    remove_buffers [get_full_name $cell]
+    return 1
+  }
   set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
   $iterm disconnect
   $iterm connect [sta::sta_to_db_net $upstream]
-  if {[llength [$old_net getITerms]] == 1} {
-    odb::dbInst_destroy [sta::sta_to_db_inst $cell]
-    odb::dbNet_destroy $old_net
-  }
+  # an edit outside the resizer leaves stale parasitics, which stop its next command (EST-0104)
+  estimate_parasitics -placement
   return 1
 }
 set added 0
@@ -191,18 +193,29 @@ foreach stage [lreverse $stages] {
 }
 estimate_parasitics -placement
 
-# delay on the trunk's lowest stage, up to the insertion that the neighbours are balanced to
-set sinks [concat {*}[dict values [clock_groups core_clk]]]
-set padding 0
-set last [lindex $stages end]
-while {$clock_insertion - [late_mean $sinks] > $gate_tolerance && $padding < 10} {
-  insert_buffer -net [get_nets clktrunk_[expr {[llength $stages] - 1}]_net] -buffer_cell $trunk_pad \
-    -location $last -buffer_name clkpad_$padding -net_name clkpad_${padding}_net
-  incr padding
-  estimate_parasitics -placement
+# delay at the root of a tree, up to the insertion that the neighbours are balanced to
+# a delay cell goes in while the shortfall exceeds its own delay, a buffer for the rest
+proc pad_root {port net location} {
+  set sinks [concat {*}[dict values [clock_groups $port]]]
+  set count 0
+  while {$::clock_insertion - [late_mean $sinks] > $::gate_tolerance && $count < 40} {
+    set cell [expr {$::clock_insertion - [late_mean $sinks] > $::clock_delay_step ? $::clock_delay_cell : $::trunk_pad}]
+    insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name ${port}_pad_$count -net_name ${port}_pad_${count}_net
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d cells at the root, mean insertion %.3f ns over %d sinks" $port $count [late_mean $sinks] [llength $sinks]]
 }
-puts [format "core clock trunk: %d stages, %d delay buffers, mean insertion %.3f ns over %d sinks" \
-  [llength $stages] $padding [late_mean $sinks] [llength $sinks]]
+
+pad_root core_clk clktrunk_[expr {[llength $stages] - 1}]_net [lindex $stages end]
+
+# sample and fabric trees, delayed at their pins to the same insertion
+foreach port {sample_clk fabric_clk} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $micron, $core_margin + 5.0), [[$block getDieArea] xMax] / $micron - $core_margin - 5.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $micron, $core_margin + 5.0), [[$block getDieArea] yMax] / $micron - $core_margin - 5.0)}]
+  pad_root $port [[[$block findBTerm $port] getNet] getName] [list $x $y]
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 3

@@ -3,7 +3,7 @@ source flow/setup.tcl
 # mended in a session of its own, since with test_mode free it reaches every domain's resets as data
 set ::env(FLOW_SDC) $backend_sdc
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # fill went in before detailed routing, so this stage only checks and writes
 global_connect

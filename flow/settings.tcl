@@ -5,6 +5,8 @@ set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set view_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set view_sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -65,7 +67,7 @@ set cts_root_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+set cts_buffer_distance 400
 set cts_macro_cluster_size 2
 set cts_macro_cluster_diameter 300
 set clock_insertion 2.70
@@ -73,6 +75,8 @@ set gate_tolerance 0.05
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 150.0
 set trunk_pad sg13g2_buf_4
+set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_delay_step 0.75
 set hold_margin 0.05
 
 # route
@@ -80,6 +84,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set route_hold_margin 0.05
+set eco_hold_margin 0.05
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set backend_sdc constraints/func.sdc

@@ -8,11 +8,11 @@ set corner $::env(VIEW_CORNER)
 # one corner a session, or the fast view takes the slow clock-to-output
 define_corners $corner
 read_db $build/final.odb
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner].lib
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view_corners $corner].lib
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {[$master isBlock]} {
-      read_liberty -corner $corner $kit/sg13g2_sram/lib/[$master getName]_[dict get $sram_corners $corner].lib
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/[$master getName]_[dict get $view_sram_corners $corner].lib
     }
   }
 }

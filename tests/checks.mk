@@ -19,9 +19,13 @@ xcheck-bad:
 	grep -q '^XCHECK FAIL ahb_irq ' $(CHECKS_BUILD)/xcheck-bad/xcheck.log
 	test $$(grep -c '^XCHECK FAIL [a-z_]* at ' $(CHECKS_BUILD)/xcheck-bad/xcheck.log) -eq 1
 
+# every tree is held to the insertion that the neighbours' port registers are balanced to
 clock-check: $(CLOCK_DB)
 	mkdir -p $(CHECKS_BUILD)
-	CHECK_DB=$(CLOCK_DB) $(CHECK_OPENROAD) tests/clock/clock_check.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_check.log
+	status=0; for port in core_clk sample_clk fabric_clk; do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CLOCK_PORT=$$port $(CHECK_OPENROAD) tests/clock/clock_check.tcl 2>&1 \
+	    | tee $(CHECKS_BUILD)/clock_check_$$port.log || status=1; \
+	done; exit $$status
 
 # no tree of this size meets a skew limit of 1 ps
 clock-check-bad: $(CLOCK_DB)

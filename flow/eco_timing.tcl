@@ -1,0 +1,59 @@
+source flow/setup.tcl
+# the last hold misses are mended on the routed database, with extracted parasitics, since the
+# global-route estimate of the clock nets into the SRAMs read about 0.2 ns early
+set ::env(FLOW_SDC) $backend_sdc
+set ::clock_tree_built 1
+load_stage route
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# parasitics extracted in a session of their own, for every corner
+read_spef $build/route.spef
+puts [format "before: setup %.3f ns, hold %.3f ns over both corners" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# repair with every existing cell held in place
+remove_fillers
+set existing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend existing $inst
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+detailed_placement
+foreach inst $existing { $inst setPlacementStatus PLACED }
+
+# wires of every net that a new cell touches are routed again
+set added 0
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $added cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/eco_antennas.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+write_db $build/eco.odb
+
