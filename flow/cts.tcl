@@ -210,10 +210,18 @@ proc pad_root {port net location} {
 pad_root core_clk clktrunk_[expr {[llength $stages] - 1}]_net [lindex $stages end]
 
 # sample and fabric trees, delayed at their pins to the same insertion
+# the delay cells stand in the band next to the pin, since the narrow pin gaps between SRAMs spread
+# them apart when legalised, which added 0.1 ns at the sample pin
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] / double($micron) + $macro_halo)}]
+  }
+}
 foreach port {sample_clk fabric_clk} {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $micron, $core_margin + 5.0), [[$block getDieArea] xMax] / $micron - $core_margin - 5.0)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $micron, $core_margin + 5.0), [[$block getDieArea] yMax] / $micron - $core_margin - 5.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $micron, $band_bottom + 5.0), $band_y - 5.0)}]
   pad_root $port [[[$block findBTerm $port] getNet] getName] [list $x $y]
 }
 detailed_placement
