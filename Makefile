@@ -54,7 +54,7 @@ synth-units: $(B)/synth.stamp flow/synth_units.tcl
 	yosys -c flow/synth_units.tcl > $(B)/synth_units.log 2>&1 || (tail -30 $(B)/synth_units.log; exit 1)
 	cat $(B)/synth_units.txt
 
-$(B)/floorplan.stamp: $(B)/synth.stamp flow/settings.tcl flow/setup.tcl flow/floorplan.tcl constraints/func.sdc $(FLOW_SDC) FORCE
+$(B)/floorplan.stamp: $(B)/synth.stamp flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/func.sdc $(FLOW_SDC) FORCE
 	$(stamp)
 $(B)/floorplan.odb: $(B)/floorplan.stamp | $(B)/synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/floorplan.log
@@ -64,7 +64,7 @@ $(B)/pdn.stamp: $(B)/floorplan.stamp flow/pdn.tcl FORCE
 $(B)/pdn.odb: $(B)/pdn.stamp | $(B)/floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/pdn.log
 
-$(B)/global_place.stamp: $(B)/pdn.stamp flow/global_place.tcl FORCE
+$(B)/global_place.stamp: $(B)/pdn.stamp flow/global_place.tcl flow/scan_stitch.tcl FORCE
 	$(stamp)
 $(B)/global_place.odb: $(B)/global_place.stamp | $(B)/pdn.odb
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/global_place.log

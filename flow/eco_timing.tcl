@@ -28,6 +28,22 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# an endpoint that the repair leaves gets a delay cell in front of its pin, where setup has room for it
+set delay_cell sg13g2_dlygate4sd1_1
+set setup_room 1.0
+set delayed 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin slack_max] < $setup_room} continue
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $delay_cell \
+    -location [list $x $y] -buffer_name eco_delay_$delayed -net_name eco_delay_${delayed}_net
+  incr delayed
+}
+puts "eco: $delayed delay cells in front of endpoints that the repair left"
 detailed_placement
 foreach inst $existing { $inst setPlacementStatus PLACED }
 

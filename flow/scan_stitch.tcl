@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
-set scan_cells [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $scan_cell]]
+# timing-driven placement may have sized a scan flop up, so every drive of the scan cell counts
+set scan_family [regsub {_[0-9]+$} $scan_cell {_*}]
+set scan_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] $scan_family]]
 
 # chains of a domain are cut from the band in horizontal stripes, the lowest stripe for the lowest scan_in pin
 # each chain runs east through the lower half of its stripe and back west through the upper half, so both ends lie at the west pins
@@ -8,7 +10,7 @@ dict for {clock ports} $scan_chains {
   set flops {}
   foreach register [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
-    if {[[$inst getMaster] getName] eq $scan_cell} { lappend flops [list {*}[$inst getLocation] $inst] }
+    if {[string match $scan_family [[$inst getMaster] getName]]} { lappend flops [list {*}[$inst getLocation] $inst] }
   }
   set flops [lsort -integer -index 1 $flops]
   set ports [lmap port $ports { list [[[$block findBTerm "scan_in\[$port\]"] getBBox] yMin] $port }]
