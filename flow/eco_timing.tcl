@@ -1,6 +1,6 @@
 source flow/setup.tcl
 # the last hold misses are mended on the routed database, with extracted parasitics, since the
-# global-route estimate of the clock nets into the SRAMs read about 0.2 ns early
+# global-route estimate read about 0.2 ns of hold too well at the SRAMs' data pins
 set ::env(FLOW_SDC) $backend_sdc
 set ::clock_tree_built 1
 load_stage route
@@ -27,23 +27,28 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-# an endpoint that the repair leaves gets a delay cell in front of its pin, where setup has room for it
-set delay_cell sg13g2_dlygate4sd1_1
-set setup_room 1.0
+# a delay cell in front of each pin under the margin, chosen by the extracted slack
+# the resizer's hold repair passed over some SRAM data pins whose miss showed at the slow corner,
+# where the macro's hold time is 0.9 ns, and it judges its own buffers by estimated wires
+set micron [$block getDbUnitsPerMicron]
 set delayed 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin slack_max] < $setup_room} continue
+  set slack [get_property $path slack]
+  if {[get_property $pin slack_max] < 1.0} {
+    puts [format "eco: %s left at %.3f ns, too little setup room" [get_full_name $pin] $slack]
+    continue
+  }
+  set cell [expr {$slack < -0.1 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
   set box [[sta::sta_to_db_pin $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $delay_cell \
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $cell \
     -location [list $x $y] -buffer_name eco_delay_$delayed -net_name eco_delay_${delayed}_net
   incr delayed
 }
-puts "eco: $delayed delay cells in front of endpoints that the repair left"
+puts "eco: $delayed delay cells"
 detailed_placement
 foreach inst $existing { $inst setPlacementStatus PLACED }
 

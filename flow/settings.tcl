@@ -84,7 +84,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set route_hold_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.02
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set backend_sdc constraints/func.sdc
