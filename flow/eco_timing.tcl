@@ -32,11 +32,16 @@ global_route -start_incremental
 # the resizer's hold repair passed over some SRAM data pins whose miss showed at the slow corner,
 # where the macro's hold time is 0.9 ns, and it judges its own buffers by estimated wires
 set micron [$block getDbUnitsPerMicron]
-set delayed 0
+# the endpoints are listed first, since an insertion leaves the timing paths stale (a crash)
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  set slack [get_property $path slack]
-  if {[get_property $pin slack_max] < 1.0} {
+  lappend endpoints [list $pin [get_property $path slack] [get_property $pin slack_max]]
+}
+set delayed 0
+foreach endpoint $endpoints {
+  lassign $endpoint pin slack room
+  if {$room < 1.0} {
     puts [format "eco: %s left at %.3f ns, too little setup room" [get_full_name $pin] $slack]
     continue
   }
@@ -44,7 +49,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $cell \
+  insert_buffer -load_pins [list $pin] -buffer_cell $cell \
     -location [list $x $y] -buffer_name eco_delay_$delayed -net_name eco_delay_${delayed}_net
   incr delayed
 }
