@@ -32,16 +32,16 @@ global_route -start_incremental
 # the resizer's hold repair passed over some SRAM data pins whose miss showed at the slow corner,
 # where the macro's hold time is 0.9 ns, and it judges its own buffers by estimated wires
 set micron [$block getDbUnitsPerMicron]
-# the endpoints are listed first, since an insertion leaves the timing paths stale (a crash)
+# the endpoints are listed first, since any later timing query leaves the paths stale (a crash)
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  lappend endpoints [list $pin [get_property $path slack] [get_property $pin slack_max]]
+  lappend endpoints [list $pin [get_property $path slack]]
 }
 set delayed 0
 foreach endpoint $endpoints {
-  lassign $endpoint pin slack room
-  if {$room < 1.0} {
+  lassign $endpoint pin slack
+  if {[get_property $pin slack_max] < 1.0} {
     puts [format "eco: %s left at %.3f ns, too little setup room" [get_full_name $pin] $slack]
     continue
   }
