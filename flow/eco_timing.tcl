@@ -76,6 +76,14 @@ puts "eco: $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
+# rerouted nets can break the antenna rule again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode -iterations 1
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
