@@ -32,15 +32,28 @@ global_route -start_incremental
 # the resizer's hold repair passed over some SRAM data pins whose miss showed at the slow corner,
 # where the macro's hold time is 0.9 ns, and it judges its own buffers by estimated wires
 set micron [$block getDbUnitsPerMicron]
+
+# an SRAM's hold time rises from 0.73 to 0.91 ns as its data slew sharpens from 0.38 to 0.18 ns, and
+# the router moves neighbouring wires, so SRAM inputs are held to a wider margin
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    lappend sram_inputs $pin
+  }
+}
+set sram_margin 0.25
+
 # the endpoints are listed first, since any later timing query leaves the paths stale (a crash)
-set endpoints {}
+set endpoints [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  lappend endpoints [list $pin [get_property $path slack]]
+  dict set endpoints [get_property $path endpoint] [get_property $path slack]
+}
+foreach path [find_timing_paths -path_delay min -to $sram_inputs -slack_max $sram_margin -group_path_count 2000 -endpoint_path_count 1] {
+  dict set endpoints [get_property $path endpoint] [get_property $path slack]
 }
 set delayed 0
-foreach endpoint $endpoints {
-  lassign $endpoint pin slack
+dict for {pin slack} $endpoints {
   if {[get_property $pin slack_max] < 1.0} {
     puts [format "eco: %s left at %.3f ns, too little setup room" [get_full_name $pin] $slack]
     continue
