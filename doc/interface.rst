@@ -20,17 +20,17 @@ Clock            Frequency   Period       Domain contents
 
 The three clocks are mutually asynchronous. In scan shift every clock port is driven at 25 MHz.
 
-============================  =========================================================================
-Reset                         Behaviour
-============================  =========================================================================
-``core_rst_n`` (active low)   Asserted asynchronously, released through a two-stage synchroniser in
-                              ``core_clk``.
-``sample_rst_n`` (active low) Asserted asynchronously, released through a two-stage synchroniser in
-                              ``sample_clk``.
-``fabric_rst_n`` (active low) The fabric's HRESETn, released in step with ``fabric_clk``. It resets the
-                              AHB slave directly, without a synchroniser, so the first transfer after
-                              release is served normally.
-============================  =========================================================================
+=============================  =========================================================================
+Reset                          Behaviour
+=============================  =========================================================================
+``core_rst_n`` (active low)    Asserted asynchronously, released through a two-stage synchroniser in
+                               ``core_clk``.
+``sample_rst_n`` (active low)  Asserted asynchronously, released through a two-stage synchroniser in
+                               ``sample_clk``.
+``fabric_rst_n`` (active low)  The fabric's HRESETn, released in step with ``fabric_clk``. It resets the
+                               AHB slave directly, without a synchroniser, so the first transfer after
+                               release is served normally.
+=============================  =========================================================================
 
 Each reset is also synchronised into the other two domains, where it holds that domain's half of every
 crossing in reset. When ``test_mode`` is high every reset synchroniser is bypassed.
@@ -276,26 +276,26 @@ fabric       Every register returns to 0, so ENABLE and every window enable fall
 Shared resources and order of requests
 --------------------------------------
 
-==================  ===============================  ==========================================================
-Resource            Requesters                       Outcome
-==================  ===============================  ==========================================================
-code memory         replica fetch, priming of a      Replica fetches win, then priming. An AHB access is served
-                    descriptor's replica, AHB        in the next cycle that neither needs, so it waits at most
-                                                     a few cycles and never disturbs a pass.
-bank memory         dump (read, add, write) and      A dump wins every cycle it needs. The combiner reads an
-                    combiner reads                   epoch only after the last write of that epoch's closing
-                                                     dump, so it never reads a partial sum.
-record memory       combiner (read, add, write) and  The combiner wins. A scan does not start on a window
-                    peak search reads                while the combiner is writing that window's power, and
-                                                     the combiner waits for a scan of the same window.
-window state        write-back at pass end,          The write-back and the descriptor write never meet,
-                    descriptor write, preload        because beat 3 is held during the window's pass and
-                                                     write-back. A preload of the window being written back
-                                                     takes the write-back value. A descriptor for the window
-                                                     that is preloaded also updates the preload.
-pass start and      sequencer, aiding port           A pass of window ``w`` waits while a descriptor for
-descriptor write                                     ``w`` is being written or its replica is being primed.
-report port         peak search                      One report at a time; pending scans start lowest window
-                                                     index first.
-IRQ_STATUS bit      event and W1C write in one cycle The event wins: the bit stays set.
-==================  ===============================  ==========================================================
+==================  ================================  ==========================================================
+Resource            Requesters                        Outcome
+==================  ================================  ==========================================================
+code memory         replica fetch, priming of a       Replica fetches win, then priming. An AHB access is served
+                    descriptor's replica, AHB         in the next cycle that neither needs, so it waits at most
+                                                      a few cycles and never disturbs a pass.
+bank memory         dump (read, add, write) and       A dump wins every cycle it needs. The combiner reads an
+                    combiner reads                    epoch only after the last write of that epoch's closing
+                                                      dump, so it never reads a partial sum.
+record memory       combiner (read, add, write) and   The combiner wins. A scan does not start on a window
+                    peak search reads                 while the combiner is writing that window's power, and
+                                                      the combiner waits for a scan of the same window.
+window state        write-back at pass end,           The write-back and the descriptor write never meet,
+                    descriptor write, preload         because beat 3 is held during the window's pass and
+                                                      write-back. A preload of the window being written back
+                                                      takes the write-back value. A descriptor for the window
+                                                      that is preloaded also updates the preload.
+pass start and      sequencer, aiding port            A pass of window ``w`` waits while a descriptor for
+descriptor write                                      ``w`` is being written or its replica is being primed.
+report port         peak search                       One report at a time; pending scans start lowest window
+                                                      index first.
+IRQ_STATUS bit      event and W1C write in one cycle  The event wins: the bit stays set.
+==================  ================================  ==========================================================

@@ -243,14 +243,14 @@ The workload run of the testbench covers a whole code epoch with all twelve wind
 Memories
 --------
 
-=====================  ================================  ==================  ===========================================
-Instance               Macro                             Use                 Organisation
-=====================  ================================  ==================  ===========================================
-``u_sample_ram``       RM_IHPSG13_2P_512x16_c2_bm_bist   sample buffer       2 halves of 256 words of 4 samples
-``u_code_ram0``, 1     RM_IHPSG13_1P_512x64_c2_bm_bist   primary codes       8 slots each, 64 rows of 64 chips
-``u_bank_ram0``, 1     RM_IHPSG13_1P_512x32_c2_bm_bist   epoch partial sums  bank by epoch parity, 12 x 32 words of I, Q
-``u_record_ram0`` to 2 RM_IHPSG13_1P_512x64_c2_bm_bist   combiner records    4 windows x 4 bins x 32 taps each
-=====================  ================================  ==================  ===========================================
+======================  ================================  ==================  ===========================================
+Instance                Macro                             Use                 Organisation
+======================  ================================  ==================  ===========================================
+``u_sample_ram``        RM_IHPSG13_2P_512x16_c2_bm_bist   sample buffer       2 halves of 256 words of 4 samples
+``u_code_ram0``, 1      RM_IHPSG13_1P_512x64_c2_bm_bist   primary codes       8 slots each, 64 rows of 64 chips
+``u_bank_ram0``, 1      RM_IHPSG13_1P_512x32_c2_bm_bist   epoch partial sums  bank by epoch parity, 12 x 32 words of I, Q
+``u_record_ram0`` to 2  RM_IHPSG13_1P_512x64_c2_bm_bist   combiner records    4 windows x 4 bins x 32 taps each
+======================  ================================  ==================  ===========================================
 
 BIST pins are tied off and A_DLY and B_DLY are tied high, as the macros' datasheets ask.
 

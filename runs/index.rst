@@ -1,24 +1,33 @@
 Runs
 ====
 
+RTL freeze is declared at commit a6da388. Every run from the full sign-off on uses that RTL, and a later
+change to it needs a reason from a report, a review or a failing test.
+
 One line a run that decided something. Timing is the slow corner with 5% OCV and 3% setup uncertainty;
 hold is the fast corner. Area is the standard-cell area after repair, without the memories.
 
-=====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================
-Run                    Stage reached          WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC         Area (um2)   Record
-=====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================
-size 32 / 24 taps      synthesis              not timed   not timed  not run     not run   not run     778,686 /    first-synthesis-size.rst
+=====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================
+Run                    Stage reached          WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC         Area (um2)    Record
+=====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================
+size 32 / 24 taps      synthesis              not timed   not timed  not run     not run   not run     778,686 /     first-synthesis-size.rst
                                                                                                        726,502
-placement 1, 32 taps   detailed placement     -1.192      -2.384     not run     0         not run     not recorded placement-trial.rst
-placement 2, 32 taps   detailed placement     +0.231      0          not run     0         not run     not recorded placement-trial.rst
-placement 3, 24 taps   detailed placement     +0.519      0          not run     0         not run     886,897      placement-trial.rst
+placement 1, 32 taps   detailed placement     -1.192      -2.384     not run     0         not run     not recorded  placement-trial.rst
+placement 2, 32 taps   detailed placement     +0.231      0          not run     0         not run     not recorded  placement-trial.rst
+placement 3, 24 taps   detailed placement     +0.519      0          not run     0         not run     886,897       placement-trial.rst
                        (global route:         (-0.035)    (-0.035)
                        parasitics)
-scan 1, 24 taps        detailed placement     -8.563      -479.361   not run     0         not run     1,042,230    placement-scan.rst
-scan 2, 24 taps        detailed placement     0.000       0          not run     0         not run     1,039,042    placement-scan.rst
+scan 1, 24 taps        detailed placement     -8.563      -479.361   not run     0         not run     1,042,230     placement-scan.rst
+scan 2, 24 taps        detailed placement     0.000       0          not run     0         not run     1,039,042     placement-scan.rst
                        (global route:         (-0.374)    (-1.916)
                        parasitics)
-route 1, no scan       routed, GDS, sign-off  +0.489      0          -0.141      0         0 (extra   977,165      route-first.rst
+route 1, no scan       routed, GDS, sign-off  +0.489      0          -0.141      0         0 (extra    977,165        route-first.rst
 (placement 3)          partly run                                                          rules not
                                                                                            finished)
-=====================  =====================  ==========  =========  ==========  ========  ==========  ===========  =========================
+clock stage, scan      clock trees            +0.101      0          +0.036      not run   not run     not recorded  clock-tree.rst
+(flow of e2db883)
+hold ECO trials        routed, ECO on the     +0.230      0          +0.009      0         not run     not recorded  hold-eco.rst
+(scan rebuild)         extracted block                               (flow RC)
+full sign-off          routed, ECO, GDS,      +0.298      0          -0.010      0         0           1,162,900     signoff-full.rst
+(c1d3f5c)              full sign-off
+=====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================

@@ -40,18 +40,18 @@ memories (53% of the core).
 
 No 500 um stretch of the band exceeds the 60% limit of the design review (item B2):
 
-=======  ===========  ===========
-Stretch  x (um)       Utilization
-=======  ===========  ===========
-0        10 to 510    35.5%
-1        510 to 1010  47.5%
-2        1010 to 1510 46.5%
-3        1510 to 2010 46.6%
-4        2010 to 2510 41.6%
-5        2510 to 3010 42.3%
-6        3010 to 3510 19.3%
-7        3510 to 3822 4.6%
-=======  ===========  ===========
+=======  ============  ===========
+Stretch  x (um)        Utilization
+=======  ============  ===========
+0        10 to 510     35.5%
+1        510 to 1010   47.5%
+2        1010 to 1510  46.5%
+3        1510 to 2010  46.6%
+4        2010 to 2510  41.6%
+5        2510 to 3010  42.3%
+6        3010 to 3510  19.3%
+7        3510 to 3822  4.6%
+=======  ============  ===========
 
 The densest 500 um window starts at 770 um and holds 48.2%. The east end stays light, since the report
 port and the spare gates are all that is placed east of the record memories.

@@ -6,46 +6,57 @@ samples at 8.184 Msps. The engine wipes off the E1C secondary code or the aided 
 four frequency bins coherently and then non-coherently, and reports a ranked top eight per window with
 sub-tap interpolation. It is one flat block in IHP SG13G2 at 117.5 MHz, with eight SRAM macros.
 
-![Placed block](runs/placement-scan.png)
+![Routed block](runs/signoff-full.png)
 
-The block is **not signed off**. It is placed with scan in; a first routed block, taken from the placement
-before scan, has been through the sign-off in part. The tables below say what has been measured and where.
+The block is **not signed off**. The first full `make signoff` from a clean checkout has run. The block
+is routed with scan, and its GDS passes DRC and LVS. The command's verdict was SIGNOFF FAIL: two of its
+failures were rows of the pending list under which nothing failed, since removed, and the others are the
+capacitance of seven SRAM read-data pins and 0.010 ns of hold at two SRAM data pins. The project's port
+check misses the ECO's 55% budget on `rpt_ready`. Every miss stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit `a6da388`: the RTL in `rtl/` has not changed since. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Placement figures with scan come from commit `0b3d6d7` (placement with scan, run 2), the first routed block from commit `82b40be` run on the placement of `1740d32`; the testbench, coverage and mutant figures from commit `142cfbf`. Records are in `runs/`.
+Layout figures come from the full sign-off run (runs/signoff-full.rst) of commit `c1d3f5c`, and the
+testbench, coverage and mutant figures from the same run. The size row comes from the first synthesis.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met at placement with scan (0.000 ns); -0.374 ns with global-route parasitics | placement with scan, run 2 |
-| Sample and fabric clocks | 8.184 MHz, 50 MHz | met at placement (+54.57 ns, +7.17 ns, before scan) | placement trial, run 3 |
-| Outline | 4:1 at 52% starting utilization | 3,832 x 958 um die, 51.99% | placement trial, run 3 |
-| Band utilization, every 500 um stretch | at most 60% | at most 51.6% | placement with scan, run 2 |
-| Scan | eight chains in their domains | 6 x 1,562 (one 1,563) core, 174 fabric, 43 sample; shift simulation passes | placement with scan, run 2 |
-| Stream ports at the ECO's 55% budget | slack not negative | +0.468 ns worst (rpt_ready) | placement with scan, run 2 |
+| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met, +0.298 ns (func, extracted) | full sign-off |
+| Hold, every corner and mode | not negative | -0.010 ns at the fast corner, 2 endpoints into u_record_ram0 | full sign-off |
+| Core clock insertion and skew, slow corner | 2.55 to 2.85 ns, at most 0.6 ns | 2.639 ns, 0.506 ns | full sign-off, clock check |
+| Sample and fabric clock insertion | as the core clock | 2.652 ns and 2.723 ns, skew 0.023 and 0.022 ns | full sign-off, clock check |
+| Outline | 4:1 at 52% starting utilization | 3,832 x 958 um die, 52.08% | full sign-off |
+| Band utilization, every 500 um stretch | at most 60% | not measured on this run; at most 51.6% at the placement with scan (runs/placement-scan.rst, run 2) | full sign-off |
+| Scan | eight chains in their domains | 6 x 1,564 or 1,565 core, 174 fabric, 43 sample; shift simulation passes on all eight | full sign-off |
+| Stream ports at the ECO's 55% budget | slack not negative | report inputs -0.812 ns (rpt_ready); aiding +1.980 ns, report outputs +2.521 ns | full sign-off, port check |
+| Slew, capacitance, fanout | within Liberty's limits | 7 SRAM read-data pins over 64 fF (worst 85.64 fF) | full sign-off |
+| Router violations, overflow | 0 | 0, 0 | full sign-off |
+| Antennas | none | none | full sign-off |
+| Static IR drop per rail | at most 3% | 0.066% VDD, 0.104% VSS | full sign-off |
+| DRC, LVS | clean | clean (the kit's main and back-end rules; extra rules not run) | full sign-off |
 | Size | about 33,000 cells | 34,307 cells at 24 taps (area mapping) | first synthesis |
-| Spare cycles, twelve windows | at least 16% | 16.38% | testbench workload |
-| Overruns in the workload | 0 | 0 | testbench workload |
-| Testbench runs | all pass | 11 of 11 | signoff `--only bench` |
-| Coverage, lines and branches | 90% | passes | signoff `--only coverage` |
-| Mutants caught | 85% of all, 70% of control | 93% (28 of 30), 95% (19 of 20) | signoff `--only mutants` |
-| Core clock insertion and skew | 2.55 to 2.85 ns, at most 0.6 ns | 2.635 ns, 0.421 ns (no scan); 3.133 ns, 0.409 ns at the clock stage with scan | first routed block |
-| Setup after routing, func, slow | not negative | +0.489 ns (no scan) | first routed block |
-| Hold after routing, fast | not negative | -0.141 ns on record_ram0's inputs (no scan) | first routed block |
-| Router violations, overflow | 0 | 0, 0 | first routed block |
-| Static IR drop per rail | at most 3% | 0.07% VDD, 0.06% VSS | first routed block |
-| DRC, LVS | clean | main rules 0 markers, LVS clean; extra rules not finished | first routed block |
-| Antennas | none | 2 nets (ratios 316 and 234) | first routed block |
+| Spare cycles, twelve windows | at least 16% | 16.38% | full sign-off, bench |
+| Overruns in the workload | 0 | 0 | full sign-off, bench |
+| Testbench runs | all pass | 11 of 11 (16 of 16 items) | full sign-off, bench |
+| Coverage, lines and branches | 90% | 97.69% of lines, 96.40% of branches | full sign-off, coverage |
+| Mutants caught | 85% of all, 70% of control | 93% (28 of 30), 95% (19 of 20) | full sign-off, mutants |
 
 ## Status
 
-Closed: the specification and its review table, the reference model and its cases, the full RTL, the
-testbench with every run passing, coverage and mutants, the constraints of both modes, scan insertion
-with its shift simulation, and the flow from synthesis to detailed placement with timing met at placement.
+Closed: the specification and its review table, the reference model and its cases, the RTL (frozen),
+the testbench with every run passing, coverage and mutants in CI, the constraints of both modes, scan
+with its shift simulation, three clock trees at 2.7 ns, routing with no violation, overflow or antenna,
+a hold ECO on the extracted routed block, fill, GDS, the hand-off views at three corners, DRC, LVS and IR
+drop.
 
-Open: the routed block with scan (its clock tree is 0.28 ns too long), hold into record_ram0, two
-antenna nets, the full sign-off run on one database, and the ECO. Every known miss is listed in
+Open: the capacitance of seven SRAM read-data pins (worst 85.64 fF against 64 fF), hold at two u_record_ram0 data pins (-0.010 ns, fast corner), and the report port's input path at the ECO's 55% budget (-0.812 ns, where the routing stage's hold repair put a 0.62 ns delay cell behind `rpt_ready`). The ECO of the report pins has not started. Every known miss is listed in
 `signoff/pending`.
+
+The kit's extra DRC rules are left out of every run (`[decks] extra_rules = false`), as a release run of
+a block this size leaves them out; on this die they ran single-threaded for over an hour without ending.
 
 ## Using the repository
 
@@ -53,15 +64,15 @@ antenna nets, the full sign-off run on one database, and the ECO. Every known mi
 |---|---|
 | `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, synthesis to global placement with its checks, floorplan check and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, scan, global and detailed placement, into `build/flow/` |
-| `make route gds views` | clock tree, routing, fill, GDS and the hand-off views |
-| `make signoff` | the `signoff` command on the routed database, with the project's clock, port and scan checks |
+| `make route eco gds views` | clock trees, routing, the hold ECO on the extracted block, fill, GDS and the hand-off views |
+| `make signoff` | everything above from a clean checkout, then the `signoff` command and the project's clock, port, scan and four-state checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
 Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout, the IHP SG13G2 kit in
 `$PDK_ROOT`, and Python 3.11 with numpy and pytest. `build/` may be a link to a cache folder; nothing
-under it is committed.
+under it is committed. A full `make signoff` took 2 h 36 min on 8 threads.
 
 ## Documents
 
