@@ -69,7 +69,7 @@ $(B)/pdn.stamp: $(B)/floorplan.stamp flow/pdn.tcl FORCE
 $(B)/pdn.odb: $(B)/pdn.stamp | $(B)/floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/pdn.log
 
-$(B)/global_place.stamp: $(B)/pdn.stamp flow/global_place.tcl flow/scan_stitch.tcl FORCE
+$(B)/global_place.stamp: $(B)/pdn.stamp flow/global_place.tcl flow/scan_stitch.tcl flow/share_ties.tcl FORCE
 	$(stamp)
 $(B)/global_place.odb: $(B)/global_place.stamp | $(B)/pdn.odb
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(B)/global_place.log

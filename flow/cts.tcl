@@ -4,6 +4,8 @@ source flow/setup.tcl
 set ::env(FLOW_SDC) $backend_sdc
 load_stage place
 set_routing_layers -signal [join $signal_layers -]
+# the tree is built and balanced on clock wires as extraction reads them
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

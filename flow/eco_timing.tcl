@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 # parasitics extracted in a session of their own, for every corner
 read_spef $build/$from.spef
 puts [format "round %d before: setup %.3f ns, hold %.3f ns over both corners" $round [sta::worst_slack -max] [sta::worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators
 
 # the target covers the difference between this extraction and sign-off's, which read up to 0.02 ns apart
 set hold_target 0.04

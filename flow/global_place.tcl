@@ -7,6 +7,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains by location
 source flow/scan_stitch.tcl
 
+# ties shared by their neighbouring loads
+source flow/share_ties.tcl
+share_ties [lindex $tie_high 0]
+share_ties [lindex $tie_low 0]
+
 detailed_placement
 check_placement -verbose
 

@@ -18,6 +18,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # repair against routed estimates
+# slew and capacitance first, with margin: once extracted, one o21ai_1 driving loads 300 um apart read
+# 0.5 ps over the 2.507 ns slew limit at the slow corner, and no repair of slew ran after global routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 # setup repair here is slow and moves many cells, so it runs only on a miss
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -verbose

@@ -56,6 +56,8 @@ set sram_output_buffer sg13g2_buf_4
 set sram_pin_reach 25.0
 set stretch 500.0
 set stretch_limit 0.60
+set tie_share 8
+set tile_of_ties 40.0
 
 # scan
 set scan_flop sg13g2_dfrbpq_1
@@ -83,13 +85,18 @@ set hold_margin 0.05
 set sram_clock_spacing 300.0
 set sram_column_width 100.0
 set sram_clock_advance 0.10
+# clock wires as extraction reads them: on the closure run's core tree these values estimated a mean insertion of
+# 2.618 ns, against 2.614 ns extracted and 2.823 ns from the platform's clock values (2.49 mohm/um)
+set clock_wire_resistance 6.5e-4
+set clock_wire_capacitance 1.45e-4
 
 # route
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set route_hold_margin 0.05
-set eco_hold_margin 0.02
+set route_slew_margin 20
+set route_cap_margin 10
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set backend_sdc constraints/flow_func.sdc

@@ -28,6 +28,8 @@ source $platform/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
 } else {
+  # the clock stage's own estimate, on the clock wire values that the tree was built with
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
   estimate_parasitics -placement
 }
 
