@@ -204,8 +204,11 @@ neighbours' port registers are balanced to the core insertion delay of 2.7 ns. T
 2.7 ns of insertion, within 2.55 to 2.85 ns at the slow corner, with at most 0.6 ns of skew over every
 core sink, SRAM clock pins included. The core SRAM clock pins are not part of the register tree. Each
 column of SRAMs has its own branch from the end of the trunk, delayed at each clock pin to 0.1 ns ahead of
-the registers' mean arrival, and the read paths out of the SRAMs use that 0.1 ns. The sample and fabric trees are delayed at their pins to the same insertion and
-held to the same limits. Their budgets also count from their own mean arrival, and the front end's and
+the registers' mean arrival, and the read paths out of the SRAMs use that 0.1 ns. The sample and fabric
+trees are delayed at their pins to the same insertion and held to the same limits. The trees are built and
+padded on clock wires of 0.65 mohm/um and 0.145 fF/um: on the closure run's core tree these read a mean
+insertion of 2.618 ns against 2.614 ns extracted, where the platform's clock values (2.49 mohm/um) read
+2.823 ns, so a tree padded to 2.7 ns on the older values came out 0.2 ns short once routed. Their budgets also count from their own mean arrival, and the front end's and
 the fabric's registers are balanced to 2.7 ns like the rest of the chip, so a short tree in this block
 would launch ``ahb_hrdata`` and ``ahb_hreadyout`` about 1.4 ns before the fabric captures the previous
 values, which no block-level check sees.
@@ -294,7 +297,10 @@ replica and carrier NCO above the sample memory, the correlator groups on both s
 bank accumulator between the two banks, the combiner among the record memories, and the peak search and
 report port under the report pin gap. Gaps between memories narrower than 60 um get soft placement
 blockages, and every memory has a 15 um halo. No 500 um stretch of the band may exceed 60% utilization
-after repair. East of the report port the band keeps a 50% density cap, built from 20 um strips of
+after repair. Every flop without a reset holds its RESET_B pin with a tie cell, and the flow shares each
+tie between up to eight loads in a 40 um square, within the kit's fanout limit of 8: one tie per pin cost
+the register-heavy stretch from 1,010 to 1,510 um 3.9% of its rows. Slew and capacitance are repaired
+again at global routing, with 20% and 10% margin. East of the report port the band keeps a 50% density cap, built from 20 um strips of
 placement blockage, and 16 spare gates for the ECO.
 
 The grid uses Metal1 rails, TopMetal1 straps 3 um wide at a 60 um pitch across the die, which are the

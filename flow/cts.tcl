@@ -219,6 +219,9 @@ proc pad_root {port net location} {
     estimate_parasitics -placement
   }
   puts [format "%s: %d cells at the root, mean insertion %.3f ns over %d sinks" $port $count [late_mean $sinks] [llength $sinks]]
+  if {[late_mean $sinks] - $::clock_insertion > $::gate_tolerance} {
+    puts [format "%s: mean insertion %.3f ns, over the %.2f ns target by more than %.2f ns" $port [late_mean $sinks] $::clock_insertion $::gate_tolerance]
+  }
 }
 
 # the trunk's end, found by walking its stages from the pin, since insert_buffer may rename what it adds
@@ -230,7 +233,9 @@ foreach stage $stages {
   set trunk_end [$trunk_end getNet]
 }
 puts "core clock trunk: [llength $stages] stages, ending on [$trunk_end getName]"
-pad_root core_clk [$trunk_end getName] [lindex $stages end]
+# the core tree's pad goes at the trunk's start, where it drives one trunk stage: at the trunk's end a single
+# buf_4 drove the whole tree and added 0.25 ns, which took the mean from under 2.65 to 2.893 ns
+pad_root core_clk [$port_net getName] [lindex $stages 0]
 
 # memory branches
 # one chain of trunk buffers from the trunk's end to each column of memories, then delay at each clock pin
