@@ -208,19 +208,30 @@ foreach stage [lreverse $stages] {
 estimate_parasitics -placement
 
 # delay at the root of a tree, up to the insertion that the neighbours are balanced to
-# a delay cell goes in while the shortfall exceeds its own delay, a buffer for the rest
+# a delay cell goes in while the shortfall exceeds its own delay, a buffer for the rest, and a pad that leaves
+# the mean further from the target than it was comes out again
 proc pad_root {port net location} {
   set sinks [concat {*}[dict values [clock_groups $port]]]
   set count 0
   while {$::clock_insertion - [late_mean $sinks] > $::gate_tolerance && $count < 40} {
-    set cell [expr {$::clock_insertion - [late_mean $sinks] > $::clock_delay_step ? $::clock_delay_cell : $::trunk_pad}]
+    set before [late_mean $sinks]
+    set cell [expr {$::clock_insertion - $before > $::clock_delay_step ? $::clock_delay_cell : $::trunk_pad}]
     insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name ${port}_pad_$count -net_name ${port}_pad_${count}_net
-    incr count
     estimate_parasitics -placement
+    if {abs([late_mean $sinks] - $::clock_insertion) > abs($before - $::clock_insertion)} {
+      # the net's one load is the pad just inserted, whatever number insert_buffer appended to its name
+      set pad [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == input"]]]
+      if {[llength $pad] != 1 || ![string match ${port}_pad_$count* $pad]} { error "$port: the last pad on $net is not alone ($pad)" }
+      puts [format "%s: pad %s would take the mean from %.3f to %.3f ns, removed" $port $pad $before [late_mean $sinks]]
+      remove_buffers $pad
+      estimate_parasitics -placement
+      break
+    }
+    incr count
   }
   puts [format "%s: %d cells at the root, mean insertion %.3f ns over %d sinks" $port $count [late_mean $sinks] [llength $sinks]]
-  if {[late_mean $sinks] - $::clock_insertion > $::gate_tolerance} {
-    puts [format "%s: mean insertion %.3f ns, over the %.2f ns target by more than %.2f ns" $port [late_mean $sinks] $::clock_insertion $::gate_tolerance]
+  if {abs([late_mean $sinks] - $::clock_insertion) > $::gate_tolerance} {
+    puts [format "%s: mean insertion %.3f ns, off the %.2f ns target by more than %.2f ns" $port [late_mean $sinks] $::clock_insertion $::gate_tolerance]
   }
 }
 
@@ -233,9 +244,6 @@ foreach stage $stages {
   set trunk_end [$trunk_end getNet]
 }
 puts "core clock trunk: [llength $stages] stages, ending on [$trunk_end getName]"
-# the core tree's pad goes at the trunk's start, where it drives one trunk stage: at the trunk's end a single
-# buf_4 drove the whole tree and added 0.25 ns, which took the mean from under 2.65 to 2.893 ns
-pad_root core_clk [$port_net getName] [lindex $stages 0]
 
 # memory branches
 # one chain of trunk buffers from the trunk's end to each column of memories, then delay at each clock pin
@@ -296,6 +304,11 @@ foreach column $columns {
   incr column_index
 }
 puts "memory branches: [llength $columns] columns, $sram_cells cells"
+
+# the core tree's pad goes at the trunk's start, where it drives one trunk stage and delays the register tree
+# and the memory branches alike, once the memory branches load the trunk's end: padded before them, at the
+# trunk's end, one buf_4 drove the whole tree and the mean rose from under 2.65 to 3.013 ns at the stage's end
+pad_root core_clk [$port_net getName] [lindex $stages 0]
 
 # sample and fabric trees, delayed at their pins to the same insertion
 # the delay cells stand in the band next to the pin, since the narrow pin gaps between SRAMs spread
