@@ -208,7 +208,10 @@ the registers' mean arrival, and the read paths out of the SRAMs use that 0.1 ns
 trees are delayed at their pins to the same insertion and held to the same limits. The trees are built and
 padded on clock wires of 0.65 mohm/um and 0.145 fF/um: on the closure run's core tree these read a mean
 insertion of 2.618 ns against 2.614 ns extracted, where the platform's clock values (2.49 mohm/um) read
-2.823 ns, so a tree padded to 2.7 ns on the older values came out 0.2 ns short once routed. Their budgets also count from their own mean arrival, and the front end's and
+2.823 ns, so a tree padded to 2.7 ns on the older values came out 0.2 ns short once routed. The core
+tree's pad stands at the trunk's start and goes in after the memory branches, so that it delays the
+registers and the memories alike; a pad that would take the mean further from 2.7 ns than it was is left
+out. Their budgets also count from their own mean arrival, and the front end's and
 the fabric's registers are balanced to 2.7 ns like the rest of the chip, so a short tree in this block
 would launch ``ahb_hrdata`` and ``ahb_hreadyout`` about 1.4 ns before the fabric captures the previous
 values, which no block-level check sees.
