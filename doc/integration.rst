@@ -81,15 +81,15 @@ below rely on this.
 ==============  =========  ======================  ===================  =========
 Clock           Frequency  Neighbour               Mean insertion (ns)  Skew (ns)
 ==============  =========  ======================  ===================  =========
-``core_clk``    117.5 MHz  measurement engine      2.639                0.506
-``sample_clk``  8.184 MHz  front end               2.652                0.023
-``fabric_clk``  50 MHz     AHB-Lite fabric         2.723                0.022
+``core_clk``    117.5 MHz  measurement engine      2.678                0.433
+``sample_clk``  8.184 MHz  front end               2.749                0.023
+``fabric_clk``  50 MHz     AHB-Lite fabric         2.756                0.031
 ==============  =========  ======================  ===================  =========
 
 The figures were measured by the project's clock check at the slow corner on the base's final database
-and its extracted parasitics, in the first full sign-off run (run record "First full sign-off run",
-section Timing). The ECO is not allowed to change the clock trees, and its own insertion has not been
-measured. The closing sign-off run will renew these figures for both revisions. The three clocks are
+and its extracted parasitics, in the release run (run record "Release run 1.0", section Project checks
+on the base). The ECO leaves the clock trees unchanged, and the clock check read the same figures on its
+final database in that run, apart from the core skew (0.429 ns). The three clocks are
 mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
@@ -148,13 +148,13 @@ own drop share the 3%.
 ======  =====  ===================  =====================
 Rail    Limit  Block's measured     Left to the top level
 ======  =====  ===================  =====================
-VDD     3%     0.066%               2.934%
-VSS     3%     0.104%               2.896%
+VDD     3%     0.048%               2.952%
+VSS     3%     0.088%               2.912%
 ======  =====  ===================  =====================
 
-The block's figures come from the first full sign-off run (run record "First full sign-off run",
-section Verdict), which also gives 40.36 mW for the workload at the typical corner. The closing sign-off
-run will renew them.
+The block's figures come from the release run's sign-off of the base (run record "Release run 1.0"),
+which also gives 40.08 mW for the workload at the typical corner; the ECO's run reads the same drop and
+40.09 mW.
 
 Scan and test
 -------------

@@ -4,6 +4,10 @@ Runs
 RTL freeze is declared at commit a6da388. Every run from the full sign-off on uses that RTL, and a later
 change to it needs a reason from a report, a review or a failing test.
 
+**Release 1.0** is the commit that records the release run (release.rst): one ``make -j2 signoff`` from a
+clean clone of 1a5754c and an empty build folder. Both revisions are SIGNOFF PASS on its databases, in a
+second run of the command after stale pending rows were removed.
+
 One line a run that decided something. Timing is the slow corner with 5% OCV and 3% setup uncertainty;
 hold is the fast corner. Area is the standard-cell area after repair, without the memories.
 
@@ -36,4 +40,10 @@ closure, base          routed, 3-round hold   +0.346      0          +0.040     
 closure, report-pin    ECO on the routed      +0.201      0          +0.040      0         0           1,179,868     eco-report-pins.rst
 ECO (same run)         base, GDS, full
                        sign-off
+release 1.0, base      one make signoff from  +0.572      0          +0.062      0         0           1,119,608     release.rst
+(1a5754c)              an empty build: GDS,
+                       full sign-off, PASS
+release 1.0, report-   ECO on the routed      +0.101      0          +0.062      0         0           1,120,007     release.rst
+pin ECO (same run)     base, GDS, full
+                       sign-off, PASS
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================
