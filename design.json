@@ -42,8 +42,8 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=single,pair,retag", "+test=strong25", "+test=rowend,retag_wrap,edgesat",
-                 "+test=reset_core", "+test=reset_sample", "+test=reset_fabric", "+test=registers",
-                 "+test=framing", "+test=events", "+test=unload"]
+                 "+test=reset_core", "+test=reset_sample", "+test=reset_fabric", "+test=reset_release",
+                 "+test=registers", "+test=framing", "+test=events", "+test=unload"]
   },
   "spec": "doc/plan.rst",
   "model": "model/reacq_model.py",

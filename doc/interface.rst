@@ -259,13 +259,9 @@ core         Every window is unloaded, and the correlator, bank accumulator, com
              each dwell write instead of adding. Block numbering restarts, and the sample writer restarts
              with a new block, because its block count is the sample half of the crossing into the core.
              The counters and BLOCK clear.
-             While the core domain is in reset, an AHB access to a core register or the code memory ends
-             with ERROR and is not performed, and so does one whose address phase is sampled on the first
-             to fourth rising edge of ``fabric_clk`` after ``core_rst_n`` rises. An access sampled on the
-             fifth edge or later is served, though a release within the recovery or removal time of an edge
-             can be taken by the synchroniser into the fabric domain one edge early or late, which moves the
-             first access served to edge 4 at the earliest and edge 6 at the latest. One waiting for the
-             core when the reset arrives also ends with ERROR.
+             An AHB access to a core register or the code memory that is waiting for the core when the
+             reset arrives ends with ERROR. Accesses during the reset and after its release are answered as
+             given in Release of the resets.
 sample       The writer restarts with a new block. The core finishes the pass in progress, abandons the
              rest of the block in progress and the block being written when the reset arrived, and counts
              no overrun for them. Every window is unloaded (see loss of aiding). BLOCK bit 9 is set
@@ -274,8 +270,42 @@ fabric       Every register returns to 0, so ENABLE and every window enable fall
              progress and then idles. A code or core-register access waiting for the core is ended by the
              reset: if its request had not reached the core domain it is not performed, and if it had, it
              completes in the core domain and its acknowledge is discarded. The first transfer after the
-             release is served normally.
+             release is served normally, and a core access waits as given in Release of the resets.
 ===========  ==============================================================================================
+
+Release of the resets
+---------------------
+
+The fabric half of every crossing leaves reset on the second rising edge of ``fabric_clk`` after the later
+of ``core_rst_n`` and ``fabric_rst_n`` rises, and the core half on the second rising edge of ``core_clk``.
+Edges are counted below from the first rising edge after a release, which is edge 1. A release within the
+recovery or removal time of an edge can be taken by a synchroniser one edge early or late, which moves the
+edges given here by one.
+
+An access to a core register or the code memory starts on the rising edge of ``fabric_clk`` after its
+address phase, but not before edge 7 after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` stays low until
+the access ends. The access is served if it starts on edge 6 or later after the later of the two releases.
+If it starts earlier, or while ``core_rst_n`` is low, it ends with ERROR and is not performed. The
+fabric registers answer from edge 1 after ``fabric_rst_n`` rises, with no wait state.
+
+==============================================  =======================================================
+Release                                         Accesses to core registers and the code memory
+==============================================  =======================================================
+``fabric_rst_n`` alone                          every access is served, none starting before edge 7
+``core_rst_n`` before ``fabric_rst_n``, or      every access from edge 1 after ``fabric_rst_n`` is
+after it but before its edge 2                  served, even one whose address phase came while
+                                                ``core_rst_n`` was low
+``core_rst_n`` alone, or after edge 2 of        ERROR with the address phase on edges 1 to 4 after
+``fabric_rst_n``                                ``core_rst_n`` rises or earlier, served from edge 5
+==============================================  =======================================================
+
+The overrun, aiding and report-drop events of the core domain are counted in the core registers whatever
+the state of the fabric domain. An event sets its ``IRQ_STATUS`` bit only if it arises on edge 2 of
+``core_clk`` after ``fabric_rst_n`` rises, or later. An event that arises while ``fabric_rst_n`` is low, or
+on edge 1 after it rises, sets no bit. At the aiding port this means that a malformed or late beat taken
+on edge 1 of ``core_clk`` after the release, or later, sets the aiding bit, and one taken earlier does not.
+When ``core_rst_n`` rises after ``fabric_rst_n``, no event is lost, because the core domain leaves reset
+together with its half of the crossings.
 
 Shared resources and order of requests
 --------------------------------------

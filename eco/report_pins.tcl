@@ -12,14 +12,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 read_spef $build/eco.spef
 
-# worst setup slack of each stream group
-proc stream_slack {label} {
-  foreach {group direction pattern} {aiding_inputs input aid_* aiding_outputs output aid_* report_inputs input rpt_* report_outputs output rpt_*} {
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $side [get_ports -filter "direction == $direction" $pattern] -path_delay max -group_path_count 1]
-    puts [format "eco %s: %s worst setup slack %.3f ns at 55%%" $label $group [get_property [lindex $paths 0] slack]]
-  }
-}
+source eco/stream_slack.tcl
 
 stream_slack before
 report_worst_slack -max -digits 3
@@ -153,4 +146,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $changed moved or resized, fill aside"
-write_db $eco_build/eco.odb
+write_db $eco_build/eco_pins.odb

@@ -59,9 +59,9 @@ $(B)/route.png: $(B)/final.stamp flow/route_image.tcl | $(B)/final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_image.tcl > $(B)/route_image.log 2>&1
 
 # the command's verdict on both revisions and the project's own checks on their final databases
-# every check runs, and the target fails at the end if any of them failed; with make -j2 the ECO is built
+# every check runs, and the target fails at the end if any of them failed; with make -j3 the ECO is built
 # while the base is judged, and the two sign-off runs follow each other, since each may write runs/signoff.csv
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run, and --release applies the release bars
 SIGNOFF_OUT ?= build/signoff/full
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 SIGNOFF_FLAGS ?=
@@ -71,7 +71,7 @@ FAILED := $(B)/signoff.failed
 
 signoff:
 	rm -f $(FAILED)
-	$(MAKE) signoff-command eco-signoff-command base-checks eco-project-checks signoff-reports
+	$(MAKE) signoff-command eco-signoff-command base-checks eco-project-checks signoff-reports extra-drc combiner-proofs
 	test ! -e $(FAILED)
 
 signoff-command: $(B)/final.gds $(B)/views/reacq.lef $(B)/route.png
@@ -82,16 +82,20 @@ eco-signoff-command: $(E)/final.gds $(E)/views/reacq.lef $(E)/east.png | signoff
 
 base-checks: $(B)/final.odb $(B)/views/reacq.lef
 	$(MAKE) clock-check CLOCK_DB=$(B)/cts.odb CHECKS_BUILD=build/checks/base_cts || touch $(FAILED)
-	$(MAKE) clock-check port-check CLOCK_DB=$(B)/final.odb PORT_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef \
-	  CHECKS_BUILD=build/checks/base || touch $(FAILED)
+	$(MAKE) clock-check CLOCK_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \
+	  || touch $(FAILED)
+	$(MAKE) port-check PORT_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \
+	  || touch $(FAILED)
 	$(MAKE) scan-check SCAN_DB=$(B)/final.odb SCAN_BUILD=$(B)/scan || touch $(FAILED)
 	mkdir -p build/checks/base
 	CHECK_DB=$(B)/final.odb $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee build/checks/base/floorplan.log || touch $(FAILED)
 	$(MAKE) xcheck || touch $(FAILED)
 
 eco-project-checks: $(E)/final.odb $(E)/views/reacq.lef
-	$(MAKE) clock-check port-check CLOCK_DB=$(E)/final.odb PORT_DB=$(E)/final.odb CHECK_SPEF=$(E)/views/reacq_slow.spef \
-	  CHECKS_BUILD=build/checks/eco || touch $(FAILED)
+	$(MAKE) clock-check CLOCK_DB=$(E)/final.odb CHECK_SPEF=$(E)/views/reacq_slow.spef CHECKS_BUILD=build/checks/eco \
+	  || touch $(FAILED)
+	$(MAKE) port-check PORT_DB=$(E)/final.odb CHECK_SPEF=$(E)/views/reacq_slow.spef CHECKS_BUILD=build/checks/eco \
+	  || touch $(FAILED)
 	$(MAKE) scan-check SCAN_DB=$(E)/final.odb SCAN_BUILD=$(E)/scan || touch $(FAILED)
 	mkdir -p build/checks/eco
 	CHECK_REVISION=eco CHECK_DB=$(E)/final.odb $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee build/checks/eco/floorplan.log \
@@ -114,3 +118,21 @@ signoff-reports: | signoff-command eco-signoff-command
 	SIGNOFF_SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*fast*.spef | head -1) $(OPENROAD) flow/hold_correlation.tcl \
 	  > build/checks/reports/hold_correlation.log 2>&1 || touch $(FAILED)
 	tail -45 build/checks/reports/hold_correlation.log
+
+# the squarer and sector registers that the command's rtl check leaves to random cycles
+.PHONY: combiner-proofs
+combiner-proofs: | signoff-command eco-signoff-command
+	$(MAKE) combiner-proof || touch $(FAILED)
+	$(MAKE) combiner-proof-eco || touch $(FAILED)
+
+# the kit's extra DRC rules, once on each revision's final GDS, by configurations of their own, since both
+# sign-off configurations leave them out as a release does above 10,000 cells; each runs single-threaded
+# for over an hour, beside the rest
+.PHONY: extra-drc extra-drc-base extra-drc-eco
+extra-drc: extra-drc-base extra-drc-eco
+
+extra-drc-base: $(B)/final.gds
+	signoff run signoff/reacq_extra_drc.toml --only drc --out build/signoff/extra_drc || touch $(FAILED)
+
+extra-drc-eco: $(E)/final.gds
+	signoff run signoff/reacq_eco_extra_drc.toml --only drc --out build/signoff/eco_extra_drc || touch $(FAILED)

@@ -7,6 +7,8 @@ set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set view_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set view_sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+# maximum and minimum RC from the nominal rules, capacitance times 1.12 and 0.88, as sign-off reads them
+set view_capacitance_scale {slow 1.12 typ 1 fast 0.88}
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -37,6 +37,17 @@ read_sdc $views/reacq_view_$corner.sdc
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/reacq_$corner.spef
+
+# the kit's extraction rules are nominal only, so each corner's capacitance is scaled as sign-off scales it
+set file [open $views/reacq_$corner.spef]
+set spef [read $file]
+close $file
+if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT [dict get $view_capacitance_scale $corner] PF" spef]} {
+  error "no capacitance unit line in $views/reacq_$corner.spef"
+}
+set file [open $views/reacq_$corner.spef w]
+puts -nonewline $file $spef
+close $file
 # timed from the SPEF as written, which reads slower than the extraction held in the session
 read_spef $views/reacq_$corner.spef
 

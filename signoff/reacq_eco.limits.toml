@@ -8,23 +8,25 @@ modes = ["func"]
 input_pct = [0, 55]
 output_pct = [0, 55]
 
-# disturbance, at most 3% of the base's 66,500 instances
+# disturbance, at most 3% of the base's instances: the release base holds 59,885 instances with fill and
+# tap cells left out, as the ECO's disturbance script counts them, and 3% of that is 1,796.55, so each
+# count is held to 1,796
 [[goal]]
 figure = "cells_added"
-max = 1995
+max = 1796
 
 [[goal]]
 figure = "cells_resized"
-max = 1995
+max = 1796
 
 [[goal]]
 figure = "cells_moved"
-max = 1995
+max = 1796
 
 [[goal]]
 figure = "cells_disturbed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1995
+max = 1796
 
 # what the ECO keeps from the base
 [[goal]]

@@ -1128,6 +1128,236 @@ module reacq_tb;
     endcase
   endtask
 
+  // fabric edges since fabric_rst_n rose, the first of them with core_rst_n high as well, and the one that
+  // took the last address phase
+  int fabric_edge = 0;
+  int both_up_edge = 0;
+  int fabric_address_edge = 0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      fabric_edge = 0;
+      both_up_edge = 0;
+    end else begin
+      fabric_edge = fabric_edge + 1;
+      if (!core_rst_n)
+        both_up_edge = 0;
+      else if (both_up_edge == 0)
+        both_up_edge = fabric_edge;
+    end
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout)
+      fabric_address_edge = fabric_edge;
+  end
+
+  // a core access starts on the edge after its address phase, but not before the seventh edge after
+  // fabric_rst_n rises, and is served when it starts on the sixth edge after both resets are high or later
+  localparam int FIRST_START_EDGE = 7;
+  localparam int SERVED_EDGE = 6;
+
+  // fabric_rst_n rises at the falling edge of fabric_clk three cycles ahead, and core_rst_n, when it is
+  // reset too, core_offset ns from then (from -55 on); the code write has its address phase on edge
+  // address_wanted after the release of fabric_rst_n
+  task automatic release_write(input bit core_reset, input real core_offset, input int address_wanted,
+                               input logic [15:0] word, input logic [31:0] value, inout logic [31:0] word_value,
+                               output string answer);
+    realtime     release_time;
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    int          waits;
+    int          ticket;
+    int          start_edge;
+    string       expected;
+
+    ticket = 0;
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    u_ahb.assert_reset();
+    if (core_reset) core_rst_n = 0;
+    repeat (3) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    release_time = $realtime + 3 * fabric_period;
+    fork
+      begin
+        #(2 * fabric_period + 1.0);
+        u_ahb.release_reset();
+        if (address_wanted == 1)
+          ticket = u_ahb.post_transfer(word, 1, value, 0);
+      end
+      if (core_reset) begin
+        #(release_time + core_offset - $realtime);
+        core_rst_n = 1;
+      end
+      if (address_wanted > 1) begin
+        #(release_time + (address_wanted - 2) * fabric_period + 1.0 - $realtime);
+        ticket = u_ahb.post_transfer(word, 1, value, 0);
+      end
+    join
+    u_ahb.collect(ticket, data, error, waits, aborted);
+    if (fabric_address_edge != address_wanted)
+      fail($sformatf("code write meant for edge %0d after the fabric release taken on edge %0d", address_wanted,
+                     fabric_address_edge));
+
+    start_edge = fabric_address_edge + 1;
+    if (start_edge < FIRST_START_EDGE) start_edge = FIRST_START_EDGE;
+    answer = aborted ? "no answer" : error ? "ERROR" : "OKAY";
+    expected = (both_up_edge != 0 && start_edge >= both_up_edge + SERVED_EDGE - 1) ? "OKAY" : "ERROR";
+    if (answer != expected)
+      fail($sformatf("core_rst_n %s at %0.1f ns: code write on edge %0d after the fabric release answered %s, expected %s",
+                     core_reset ? "released" : "not reset", core_offset, fabric_address_edge, answer, expected));
+    if (answer == "OKAY" && fabric_address_edge + waits + 1 <= start_edge)
+      fail($sformatf("code write on edge %0d after the fabric release ended on edge %0d, before its start on edge %0d",
+                     fabric_address_edge, fabric_address_edge + waits + 1, start_edge));
+    if (answer == "OKAY") word_value = value;
+
+    // read back once both resets are high and the link is up
+    while (both_up_edge == 0 || fabric_edge < both_up_edge + SERVED_EDGE) @(posedge fabric_clk);
+    expect_reg(word, word_value, $sformatf("code word after a write on edge %0d", fabric_address_edge));
+  endtask
+
+  // a malformed beat aimed at edge wanted of core_clk counted from the first rising edge after fabric_rst_n
+  // rises (0 that edge, -1 the one before), with core_rst_n released three cycles of fabric_clk before
+  // fabric_rst_n when core_first is set; the beat goes one edge later when aid_ready is low at the edge aimed
+  // at; the release is kept more than 1 ns away from every rising edge of core_clk
+  task automatic release_event(input bit core_first, input int wanted, output int taken_edge);
+    realtime     release_time;
+    realtime     first_edge;
+    realtime     target;
+    realtime     phase;
+    logic [31:0] malformed_before;
+    logic [31:0] malformed_after;
+    logic [31:0] status;
+    logic        taken;
+    int          ticket;
+
+    ticket = 0;
+    read_reg(AID_MALFORMED, malformed_before);
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    u_ahb.assert_reset();
+    if (core_first) begin
+      core_rst_n = 0;
+      malformed_before = 0;
+    end
+    repeat (3) @(posedge fabric_clk);
+    do begin
+      @(negedge fabric_clk);
+      release_time = $realtime + 3 * fabric_period;
+      phase = release_time - u_aid.rise_time;
+      while (phase >= core_period) phase -= core_period;
+    end while (phase < 1.0 || phase > core_period - 1.0);
+    first_edge = release_time + core_period - phase;
+    target = first_edge + wanted * core_period;
+    fork
+      begin
+        #(2 * fabric_period + 1.0);
+        u_ahb.release_reset();
+      end
+      if (core_first) begin
+        #(1.0);
+        core_rst_n = 1;
+      end
+      begin
+        #(target - core_period + 0.5 - $realtime);
+        if (!aid_ready) #(core_period);
+        ticket = u_aid.post_beat(64'h0, 0);
+      end
+    join
+    u_aid.collect(ticket, taken);
+    taken_edge = int'((u_aid.taken_time - first_edge) / core_period);
+
+    repeat (8) @(posedge fabric_clk);
+    read_reg(IRQ_STATUS, status);
+    read_reg(AID_MALFORMED, malformed_after);
+    if (malformed_after != malformed_before + 1)
+      fail($sformatf("AID_MALFORMED %0d after a beat taken on edge %0d of the fabric release, expected %0d",
+                     malformed_after, taken_edge, malformed_before + 1));
+    if (status != ((taken_edge >= 0) ? 32'h2 : 32'h0))
+      fail($sformatf("IRQ_STATUS %h after a malformed beat taken on edge %0d of core_clk after the fabric release%s",
+                     status, taken_edge, core_first ? " behind core_rst_n" : ""));
+  endtask
+
+  // reset_release: releases of fabric_rst_n alone and of both resets in either order, with core_rst_n at
+  // phases of fabric_clk from about three cycles before fabric_rst_n to five after it
+  // checks that a code write with its address phase on each of the first ten edges of fabric_clk after
+  // fabric_rst_n rises is performed with OKAY when it starts (on the edge after its address phase, or the
+  // seventh edge if later) on or after the sixth edge with both resets high, and otherwise ends with ERROR
+  // and is not performed; that a malformed beat taken on the edges of core_clk around the release of
+  // fabric_rst_n, alone or after core_rst_n, is counted in AID_MALFORMED every time but sets the aiding bit
+  // only when taken on the first rising edge after the release or later (edges -2 to 1 at least once each);
+  // and that a malformed beat offered while core_rst_n is held after fabric_rst_n sets the aiding bit
+  // does not check a release within the synchroniser's recovery or removal time, or other events at the
+  // release
+  task automatic run_release();
+    real         core_offsets [0:13] = '{-45.0, -25.0, -5.0, 6.0, 16.0, 26.0, 36.0, 46.0, 56.0, 66.0, 76.0, 86.0,
+                                         96.0, 106.0};
+    logic [15:0] word;
+    logic [31:0] word_value;
+    logic [31:0] status;
+    logic        taken;
+    string       answer;
+    string       answers;
+    int          seen [-3:3];
+    int          taken_edge;
+    int          ticket;
+
+    word = CODE + 16'(512 * 15 + 8 * 7);
+    read_reg(word, word_value);
+
+    // fabric_rst_n alone
+    answers = "";
+    for (int edge_number = 1; edge_number <= 10; edge_number++) begin
+      release_write(0, 0.0, edge_number, word, 32'hFAB0_0000 + 32'(edge_number), word_value, answer);
+      answers = {answers, " ", answer};
+    end
+    $display("[%0t] fabric_rst_n alone, code writes on edges 1 to 10:%s", $time, answers);
+
+    // both, core_rst_n released before or after fabric_rst_n
+    foreach (core_offsets[c]) begin
+      answers = "";
+      for (int edge_number = 1; edge_number <= 10; edge_number++) begin
+        release_write(1, core_offsets[c], edge_number, word, 32'hB070_0000 + 32'(256 * c + edge_number), word_value,
+                      answer);
+        answers = {answers, " ", answer};
+      end
+      $display("[%0t] core_rst_n at %0.1f ns from fabric_rst_n, code writes on edges 1 to 10:%s", $time,
+               core_offsets[c], answers);
+    end
+
+    // events around the release of fabric_rst_n, alone and behind core_rst_n
+    for (int k = -3; k <= 3; k++) seen[k] = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      release_event(0, trial % 6 - 3, taken_edge);
+      if (taken_edge >= -3 && taken_edge <= 3) seen[taken_edge]++;
+      if (trial >= 11 && seen[-2] != 0 && seen[-1] != 0 && seen[0] != 0 && seen[1] != 0) break;
+    end
+    $display("[%0t] malformed beats taken on edges -3 to 3 of the fabric release: %0d %0d %0d %0d %0d %0d %0d", $time,
+             seen[-3], seen[-2], seen[-1], seen[0], seen[1], seen[2], seen[3]);
+    if (seen[-2] == 0 || seen[-1] == 0 || seen[0] == 0 || seen[1] == 0)
+      fail("malformed beats missed an edge from -2 to 1 of the fabric release");
+    for (int wanted = -2; wanted <= 2; wanted++)
+      release_event(1, wanted, taken_edge);
+
+    // a beat waiting for core_rst_n, released after fabric_rst_n
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    u_ahb.assert_reset();
+    core_rst_n = 0;
+    repeat (3) @(posedge fabric_clk);
+    u_ahb.release_reset();
+    repeat (3) @(posedge fabric_clk);
+    ticket = u_aid.post_beat(64'h0, 0);
+    repeat (2) @(posedge fabric_clk);
+    #(fabric_period * 0.45);
+    core_rst_n = 1;
+    u_aid.collect(ticket, taken);
+    repeat (8) @(posedge fabric_clk);
+    expect_reg(AID_MALFORMED, 1, "AID_MALFORMED after a beat held by core_rst_n");
+    read_reg(IRQ_STATUS, status);
+    if (status != 32'h2)
+      fail($sformatf("IRQ_STATUS %h after a malformed beat held by core_rst_n behind fabric_rst_n", status));
+  endtask
+
   // registers: reset values, access types, errors, interrupts and the code memory
   // checks every register's reset value and its wait states (none in the fabric domain, some in the
   // core's), RW masks, R registers unchanged by writes, ERROR for unmapped, unaligned and other-size
@@ -2058,7 +2288,7 @@ module reacq_tb;
   function automatic string case_of(input string run);
     case (run)
       "reset_core", "reset_sample", "reset_fabric", "registers": return "pair";
-      "framing": return "single";
+      "framing", "reset_release": return "single";
       "events": return "workload";
       default: return run;
     endcase
@@ -2109,8 +2339,8 @@ module reacq_tb;
       start_watchdog(total);
     else
       start_watchdog(3.0 * case_blocks * 1024.0 * sample_period + 4.0e6);
-    if (!case_run && !(test inside {"reset_core", "reset_sample", "reset_fabric", "registers", "framing", "events",
-                                    "unload"})) begin
+    if (!case_run && !(test inside {"reset_core", "reset_sample", "reset_fabric", "reset_release", "registers", "framing",
+                                    "events", "unload"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -2170,6 +2400,14 @@ module reacq_tb;
     while (!started) @(posedge core_clk);
     if (test inside {"reset_core", "reset_sample", "reset_fabric"}) begin
       run_reset(test);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test == "reset_release") begin
+      run_release();
       finish_run();
     end
   end
