@@ -118,10 +118,14 @@ every port in ``shift``                its domain's clock at 40 ns              
 =====================================  ==========================================  ===============  ===============
 
 Each revision's functional SDC and Liberty models carry its own budgets. Two modes are constrained,
-``func`` and ``shift``, and no capture mode is. Both SDC files take the mean clock arrival from the
-sign-off command's SDC library (``at_mean_arrival``) and need that command installed to be read. In
-the first full sign-off run the input path from ``rpt_ready`` missed the 55% budget by 0.812 ns on the
-base database, and the ECO revision was not part of that run.
+``func`` and ``shift``, and no capture mode is. The hand-off SDC is plain SDC, one file for each mode and
+corner, because each port delay carries the clock's arrival at that corner as a figure. The figure is
+the arrival at the register that sign-off takes as the reference for that clock, the register nearest
+the mean arrival over all registers, with its late arrival added to maximum delays and its early arrival
+to minimum delays (subtracted for outputs). Each file names the register and both figures in a comment
+above the ports of that clock. Read with the netlist, the SPEF of the same corner and the cell Liberty
+that sign-off uses, the hand-off files give sign-off's worst setup and hold slack of every mode and
+corner to within 10 ps.
 
 Supply
 ------
@@ -191,10 +195,11 @@ File                                                          Contents
                                                               blocked in full, so only TopMetal2 is free above it
 ``reacq_slow.lib``, ``reacq_typ.lib``, ``reacq_fast.lib``     timing models at 1.08 V and 125 C, 1.20 V and 25 C,
                                                               and 1.32 V and -40 C
-``reacq_slow.spef``, ``reacq_typ.spef``, ``reacq_fast.spef``  parasitics, one file per corner
+``reacq_slow.spef``, ``reacq_typ.spef``, ``reacq_fast.spef``  parasitics, one file per corner, with capacitance
+                                                              scaled by 1.12, 1 and 0.88
 ``reacq.v``                                                   routed netlist, with the scan chains
-``reacq_func.sdc``                                            functional constraints at the revision's budgets
-``reacq_shift.sdc``                                           scan shift constraints
+``reacq_MODE_CORNER.sdc``                                     constraints of ``func`` and ``shift`` at each corner,
+                                                              plain SDC
 ``reacq.pins``                                                pin order, one line a pin: name, edge, layer, and
                                                               centre x and y in um
 ============================================================  ===================================================
@@ -202,3 +207,12 @@ File                                                          Contents
 The fast models take the SRAMs at 1.32 V and -55 C, the fast corner of the kit's SRAM libraries. The
 timing models are made with propagated clocks and without the inputs' driving cell. The pin order also
 lists the boxes of the TopMetal1 supply straps under ``VDD`` and ``VSS``.
+
+The kit's extraction rules are nominal only, so the slow and fast parasitics are the nominal extraction
+with its capacitance scaled by 1.12 and 0.88, which is what sign-off reads at those corners. The SDC files
+are generated from the design's constraints and the final database by ``flow/handoff_sdc.tcl``, and
+``make handoff`` then reads every set (netlist, SPEF, cell Liberty and SDC of one mode and corner) in a
+plain ``sta`` session and compares the worst slacks with sign-off's (``build/handoff/plain_sta.txt``).
+That comparison uses the cell Liberty of the flow platform, revision 0.1.3, which sign-off reads. The
+kit's own cell Liberty, revision 0.1.4, which the flow and the timing models use, times the same block
+0.06 to 0.17 ns slower in setup and 0.02 to 0.035 ns in hold, as measured on the release 1.0 databases.
