@@ -71,26 +71,30 @@ Pin               Edge   Layer   Centre (um)
 Clocks and resets
 -----------------
 
-Each clock has its own tree in the block, built to 2.7 ns of insertion from the clock pin to the sinks
-at the slow corner. The insertion must stay within 2.55 to 2.85 ns and the skew within 0.6 ns, and the
-SRAM clock pins count among the core clock's sinks. The neighbours' port registers are balanced to the
-same 2.7 ns. The top level must therefore bring each clock to the block's pin 2.7 ns ahead of the
-neighbour's port registers, so that both ends of every port path are clocked together. The port budgets
-below rely on this.
+Each clock has its own tree in the block. The trees were built to a mean insertion of 2.7 ns from the
+clock pin to the sinks at the slow corner with nominal wires, within 2.55 to 2.85 ns and with at most
+0.6 ns of skew, and the SRAM clock pins count among the core clock's sinks. Sign-off reads the slow corner
+with the wires' capacitance 12% above nominal, where the mean arrival is 0.05 to 0.1 ns later, and the
+port budgets count from the arrival at that corner. The table gives that arrival for each clock and
+corner. It is the arrival at the register that sign-off takes as the reference for the clock, which lies
+within 1 ps of the mean over the clock's registers and within 5 ps of the mean over every sink with the
+SRAM clock pins and clock gates included. The top level must bring each clock to the block's pin so that
+the neighbour's port registers are clocked this long after the pin, at each corner, and both ends of every
+port path are then clocked together.
 
-==============  =========  ======================  ===================  =========
-Clock           Frequency  Neighbour               Mean insertion (ns)  Skew (ns)
-==============  =========  ======================  ===================  =========
-``core_clk``    117.5 MHz  measurement engine      2.678                0.433
-``sample_clk``  8.184 MHz  front end               2.749                0.023
-``fabric_clk``  50 MHz     AHB-Lite fabric         2.756                0.031
-==============  =========  ======================  ===================  =========
+==============  =========  ======================  ==========  ==========  ==========  ===============
+Clock           Frequency  Neighbour               Slow (ns)   Typ (ns)    Fast (ns)   Skew, slow (ns)
+==============  =========  ======================  ==========  ==========  ==========  ===============
+``core_clk``    117.5 MHz  measurement engine      2.775       1.721       1.129       0.461
+``sample_clk``  8.184 MHz  front end               2.822       1.737       1.132       0.025
+``fabric_clk``  50 MHz     AHB-Lite fabric         2.787       1.739       1.168       0.034
+==============  =========  ======================  ==========  ==========  ==========  ===============
 
-The figures were measured by the project's clock check at the slow corner on the base's final database
-and its extracted parasitics, in the release run (run record "Release run 1.0", section Project checks
-on the base). The ECO leaves the clock trees unchanged, and the clock check read the same figures on its
-final database in that run, apart from the core skew (0.429 ns). The three clocks are
-mutually asynchronous.
+The arrivals are sign-off's figures for the base in the release 1.0.1 run (run record "Release run
+1.0.1"), and the skews are the clock check's on the same database and parasitics. The ECO leaves the
+trees unchanged, and its figures equal the base's to within 0.1 ps. At the slow corner the core
+clock's arrival lies 0.075 ns above the 2.7 ns to which the tree was built, because the tree was built
+against nominal wires. The three clocks are mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
 released through a synchroniser in every domain that it resets. The block bounds its own paths from
@@ -156,9 +160,9 @@ VDD     3%     0.048%               2.952%
 VSS     3%     0.088%               2.912%
 ======  =====  ===================  =====================
 
-The block's figures come from the release run's sign-off of the base (run record "Release run 1.0"),
-which also gives 40.08 mW for the workload at the typical corner; the ECO's run reads the same drop and
-40.09 mW.
+The block's figures come from the sign-off of the base in the release 1.0.1 run (run record "Release run
+1.0.1"), which also gives 40.08 mW for the workload at the typical corner. The ECO's sign-off in that run
+reads the same drop and 40.09 mW.
 
 Scan and test
 -------------

@@ -222,9 +222,12 @@ is why every SRAM output goes straight into a register near its pins. A read-dat
 stands more than 25 um away drives a buffer at the pin, since the routed wire alone can exceed the
 macro's 64 fF output limit.
 
-The aiding and report ports are built as registers at the pins, so their paths inside the block are one
-flip-flop and a buffer. They are closed in the base against the 55% budgets as well, so the ECO only has
-to absorb the longer wires to the east edge.
+The aiding and report ports are built as registers at the pins, so most of their paths inside the block
+are one flip-flop and a buffer. The exception is ``rpt_ready``, which reaches the load enables of the
+64 report data registers through about seven cells of logic and buffering. The ports are closed in the
+base against the 55% budgets as well, so the ECO only has to absorb the longer wires to the east edge.
+For ``rpt_ready`` it does so by sizing up the weak gates of every report-input path left with less than
+0.45 ns once the pins have moved.
 
 The block is flat, so the sign-off's own timing is the flat timing of the block.
 

@@ -4,9 +4,15 @@ Runs
 RTL freeze is declared at commit a6da388. Every run from the full sign-off on uses that RTL, and a later
 change to it needs a reason from a report, a review or a failing test.
 
-**Release 1.0** is the commit that records the release run (release.rst): one ``make -j2 signoff`` from a
-clean clone of 1a5754c and an empty build folder. Both revisions are SIGNOFF PASS on its databases, in a
-second run of the command after stale pending rows were removed.
+**Release 1.0.1** is the commit that records its release run (release-1.0.1.rst): one ``make -j3 signoff``
+from a clean clone of 10c582b and an empty build folder, in which both revisions gave SIGNOFF PASS, then
+``signoff run --release`` on both and ``make handoff``. Release 1.0 (release.rst) stays as history; its
+PASS came from a second run of the command after stale pending rows were removed.
+
+Open, none on the pending list: the core clock's slow-corner arrival of 2.775 ns, 0.075 ns above the tree's
+2.7 ns; the surviving mutant ``pick`` in peak_search, proved harmless by the project's own proof; the cell
+Liberty revision that the flow uses (0.1.4) differs from sign-off's (0.1.3); the hold ECO stops at its
+round limit.
 
 One line a run that decided something. Timing is the slow corner with 5% OCV and 3% setup uncertainty;
 hold is the fast corner. Area is the standard-cell area after repair, without the memories.
@@ -46,4 +52,11 @@ release 1.0, base      one make signoff from  +0.572      0          +0.062     
 release 1.0, report-   ECO on the routed      +0.101      0          +0.062      0         0           1,120,007     release.rst
 pin ECO (same run)     base, GDS, full
                        sign-off, PASS
+release 1.0.1, base    one make signoff from  +0.572      0          +0.062      0         0           1,119,608     release-1.0.1.rst
+(10c582b)              an empty build: GDS,
+                       full sign-off, PASS,
+                       --release PASS
+release 1.0.1,         ECO with the sizing    +0.570      0          +0.062      0         0           1,120,162     release-1.0.1.rst
+report-pin ECO (same   step, GDS, full
+run)                   sign-off, PASS
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================

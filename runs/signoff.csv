@@ -18,8 +18,8 @@ reacq,wire_length_um,3.62567e+06
 reacq_eco,bench_cycles,592016
 reacq_eco,bench_overruns,0
 reacq_eco,bench_spare_pct,16.38
-reacq_eco,cell_area_um2,1.12001e+06
-reacq_eco,cells_disturbed,113
+reacq_eco,cell_area_um2,1.12016e+06
+reacq_eco,cells_disturbed,168
 reacq_eco,core_area_um2,3.55881e+06
 reacq_eco,die_area_um2,3.67106e+06
 reacq_eco,excepted_endpoints,3660
@@ -27,8 +27,8 @@ reacq_eco,exceptions,13
 reacq_eco,hold_slack_ns,0.06213
 reacq_eco,max_delays_ns,66.02
 reacq_eco,period_ns,8.51
-reacq_eco,power_mw,40.0919
-reacq_eco,setup_slack_ns,0.100862
+reacq_eco,power_mw,40.093
+reacq_eco,setup_slack_ns,0.56999
 reacq_eco,synth_cells,55937
 reacq_eco,timed_endpoints,43197
-reacq_eco,wire_length_um,3.66197e+06
+reacq_eco,wire_length_um,3.66203e+06
