@@ -5,8 +5,9 @@ RTL freeze is declared at commit a6da388. Every run from the full sign-off on us
 change to it needs a reason from a report, a review or a failing test.
 
 **Release 1.0.1** is the commit that records its release run (release-1.0.1.rst): one ``make -j3 signoff``
-from a clean clone of 10c582b and an empty build folder, in which both revisions gave SIGNOFF PASS, then
-``signoff run --release`` on both and ``make handoff``. Release 1.0 (release.rst) stays as history; its
+from a clean clone of ec09728 (the files of 10c582b that the run reads) and an empty build folder, in which
+both revisions gave SIGNOFF PASS and the kit's extra DRC rules passed on both GDS files, then ``signoff
+run --release`` on both and ``make handoff``. Release 1.0 (release.rst) stays as history; its
 PASS came from a second run of the command after stale pending rows were removed.
 
 Open, none on the pending list: the core clock's slow-corner arrival of 2.775 ns, 0.075 ns above the tree's
@@ -53,7 +54,7 @@ release 1.0, report-   ECO on the routed      +0.101      0          +0.062     
 pin ECO (same run)     base, GDS, full
                        sign-off, PASS
 release 1.0.1, base    one make signoff from  +0.572      0          +0.062      0         0           1,119,608     release-1.0.1.rst
-(10c582b)              an empty build: GDS,
+(ec09728)              an empty build: GDS,
                        full sign-off, PASS,
                        --release PASS
 release 1.0.1,         ECO with the sizing    +0.570      0          +0.062      0         0           1,120,162     release-1.0.1.rst

@@ -2,27 +2,36 @@ Release run 1.0.1: the base and the report-pin ECO
 ===================================================
 
 The run was one ``make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record`` call on a clean clone of commit
-10c582b with an empty build folder. It rebuilt the base from synthesis to GDS, built the report-pin ECO on
-the routed base, ran the ``signoff`` command on both configurations, ran the kit's extra DRC rules on both
-final GDS files by configurations of their own, and ran every project script: clock, port (40% and 55%),
-scan, four-state, floorplan, clock-tree identity, disturbance and the combiner proofs, then the SRAM load
-and hold correlation reports. The RTL is that of the freeze (a6da388). Once each recorded sign-off had
-ended, ``signoff run --release`` ran on that configuration on the same build, and ``make handoff`` ran in
-the same checkout once the ECO's sign-off had ended. These wrote only folders of their own
+ec09728 with an empty build folder, on a machine of 15 cores. Every file that the run reads is as at commit
+10c582b: the two later commits change only the README, the documents, the run records and the CI script.
+The run rebuilt the base from synthesis to GDS, built the report-pin ECO on the routed base, ran the
+``signoff`` command on both configurations, ran the kit's extra DRC rules on both final GDS files by
+configurations of their own, and ran every project script: clock, port (40% and 55%), scan, four-state,
+floorplan, clock-tree identity, disturbance and the combiner proofs, then the SRAM load and hold
+correlation reports. The RTL is that of the freeze (a6da388). Once each recorded sign-off had ended,
+``signoff run --release`` ran on that configuration on the same build, and ``make handoff`` ran in the
+same checkout once the ECO's sign-off had ended. These wrote only folders of their own
 (``build/signoff/release``, ``build/signoff/eco_release``, ``build/handoff``), and no file that the run
-reads was changed while it ran.
+reads was changed while it ran. ``make`` ended with status 0.
 
-Stage times at 8 threads, from the files' times: synthesis to the end of the clock stage 34 min, routing
-with shift-mode hold 55 min, the hold ECO with its extractions 62 min, finishing, GDS and views 7 min
-(00:46 to 03:24). The base's sign-off command then took 52 min while the report-pin ECO was built in 68
-min, with its two routing steps, and the ECO's sign-off command took 44 min after it. The extra DRC rules
-took 7,695 s on the base's GDS and more than 5,000 s (not ended when this was written) on the ECO's, each beside the rest. The release bars ran
-from 04:16 (base, 61 min) and 05:24 (ECO, 38 min), and ``make handoff`` from 05:27 to 05:36, each
-on the same build while the run went on. ``make handoff`` was given ``-o`` for the four finished files
-that it depends on (both GDS files and both LEF views), so that it evaluated no stage of the run.
+This record replaces that of an earlier run of commit 10c582b on a slower machine, which gave the same
+verdicts and the same design figures (slacks, counts, loads, arrivals and tables) in slower times, but
+ended before the extra DRC rules had finished on the ECO's GDS. This run's
+``--record`` left ``runs/signoff.csv`` unchanged.
 
-The base's layout is the picture of run record "Release run 1.0" (``release.png``), since the two
-databases are the same. The ECO's east end:
+Stage times at 8 threads, from the files' times: synthesis to the end of the clock stage 21 min, routing
+with shift-mode hold 26 min, the hold ECO with its extractions 32 min, finishing, GDS and views 4 min
+(06:18 to 07:41). The base's sign-off command then took 24 min (07:38 to 08:02) while the report-pin ECO
+was built in 27 min, with its two routing steps, and the ECO's sign-off command took 23 min after it
+(08:08 to 08:31). The extra DRC rules took 3,227 s on the base's GDS and 3,218 s on the ECO's, each beside
+the rest. The release bars ran from 08:14 (base, 22 min) and 08:39 (ECO, 23 min), and ``make handoff``
+from 08:39 to 08:44, each on the same build while the run went on. ``make handoff`` was given ``-o`` for
+the four finished files that it depends on (both GDS files and both LEF views), so that it evaluated no
+stage of the run. The run ended at 09:01, 2 h 43 min after it started.
+
+The base's layout is the picture of run record "Release run 1.0" (``release.png``): this run's picture of
+the routed base is the same file byte for byte. The ECO's east end (the run's ``east.png``, scaled to two
+thirds and 256 colours):
 
 .. image:: release-1.0.1-east.png
 
@@ -48,14 +57,15 @@ The release bars, on the same build::
 The kit's extra DRC rules (``signoff/reacq_extra_drc.toml`` and ``signoff/reacq_eco_extra_drc.toml``,
 ``--only drc``)::
 
-    PASS  drc          3 of 3 items passed, 7695 s      (base; note: density was not checked)
+    PASS  drc          3 of 3 items passed, 3227 s      (base; note: density was not checked)
 
-On the ECO's GDS the run's extra DRC had five of its six parts clean and one still running when this
-was written. The same configuration passed on the GDS of a replica of the ECO stage, run on the release
-1.0 base with the same scripts at 8 threads, whose DEF equals this run's line for line apart from the
-date::
+::
 
-    PASS  drc          3 of 3 items passed, 5908 s      (ECO replica; note: density was not checked)
+    PASS  drc          3 of 3 items passed, 3218 s      (ECO; note: density was not checked)
+
+Each ends ``SIGNOFF PARTIAL reacq_extra_drc (not signed off): 1 passed`` (likewise
+``reacq_eco_extra_drc``), since these configurations run the ``drc`` check alone; the verdicts that sign
+each revision off are those above.
 
 ``signoff/pending`` was empty throughout.
 
@@ -82,10 +92,12 @@ ECO limits                 The disturbance bound is 1,796 instances, 3% of the r
 Base
 ----
 
-The base repeats release 1.0 exactly: its final DEF is the release 1.0 DEF line for line apart from the
-date, the hold ECO added 436, 325 and 138 delay cells in its three rounds as before, and every sign-off
-figure of the base equals that run's. The base figures and paths of run record "Release run 1.0" therefore
-stand, with these exceptions, which come from the changes above:
+The base repeats release 1.0: the hold ECO added 436, 325 and 138 delay cells in its three rounds as
+before, the picture of the routed base is release 1.0's byte for byte, and every sign-off figure of the
+base equals that run's. (The earlier run of 10c582b compared its final DEF with release 1.0's and found
+them equal line for line apart from the date; this run's DEF was not compared with either.) The base
+figures and paths of run record "Release run 1.0" therefore stand, with these exceptions, which come from
+the changes above:
 
 =====================  ========================================================================
 Check                  Base, this run
@@ -230,8 +242,8 @@ macros' 64 fF. Hold correlation: over 85 endpoints sign-off reads at most 0.016 
 The combiner proof took the 27 points that each sign-off's rtl check left to random cycles, which were
 the same 27 on both revisions, and proved them on the netlist that the check exported::
 
-    combiner proof: 27 proved, 0 undecided, 0 different of 27 points in 85 s     (base)
-    combiner proof: 27 proved, 0 undecided, 0 different of 27 points in 75 s     (ECO)
+    combiner proof: 27 proved, 0 undecided, 0 different of 27 points in 32 s     (base)
+    combiner proof: 27 proved, 0 undecided, 0 different of 27 points in 33 s     (ECO)
 
 Hand-off
 --------
@@ -258,14 +270,18 @@ against the cell Liberty that sign-off uses::
 
     PLAIN STA PASS: 12 of 12 sets
 
-The plain-``sta`` check was seen to fail on its bad inputs (``make handoff-bad``) on the release 1.0
-build, before this run: a misspelt port, a core clock arrival 0.1 ns late, and a command that the
-generator does not carry.
+The plain-``sta`` check was seen to fail on each of its bad inputs (``make handoff-bad``, status 0) on
+this run's build, after the run: a misspelt port (``PLAIN STA FAIL: 0 of 1 sets``, the port not found), a
+core clock arrival 0.1 ns late (setup differs from sign-off) and a command that the generator does not
+carry (the generator stops and writes no file). ``make combiner-proof-bad`` (status 0) saw the combiner
+proof report ``u_combiner.product_cross[13]`` different once a gate in its cone was turned from a NAND
+into a NOR, and a point given 2 s as undecided (``undecided u_combiner.product_cross[16]: time limit``),
+on the same build.
 
 Not run or not checked
 ----------------------
 
 The density rules were not checked (``density was not checked``). The hand-off was not read with the
-kit's cell Liberty, revision 0.1.4, which the flow uses. The bad inputs of the new proofs and of the
-hand-off check were not run again in this run; they ran on the release 1.0 build before it.
+kit's cell Liberty, revision 0.1.4, which the flow uses. The bad inputs of the proof of mutant 21
+(``make pick-proof-bad``) run in the test command, not on this build.
 

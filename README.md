@@ -9,23 +9,26 @@ ships in two revisions: the base, and the report-pin ECO, which moves the report
 
 ![Routed base, the same database in releases 1.0 and 1.0.1](runs/release.png)
 
-**Release 1.0.1** is the commit that records the release run (runs/release-1.0.1.rst): one
-`make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record` call on a clean clone of commit `10c582b` with an
-empty build folder, which rebuilt the base and the report-pin ECO to GDS, ran the `signoff` command on
-both, ran the kit's extra DRC rules on both GDS files and ran every project check. Once each recorded
-sign-off had ended, `signoff run --release` ran on that configuration on the same build, and `make
-handoff` built the hand-off there, while the rest of the run went on.
+**Release 1.0.1** is the commit that records the release run (runs/release-1.0.1.rst): one `make -j3
+signoff THREADS=8 SIGNOFF_FLAGS=--record` call on a clean clone of commit `ec09728` with an empty build
+folder (every file that the run reads is as at `10c582b`; the later commits change only documents, run
+records and the CI script), which rebuilt the base and the report-pin ECO to GDS, ran the `signoff`
+command on both, ran the kit's extra DRC rules on both GDS files and ran every project check. Once each
+recorded sign-off had ended, `signoff run --release` ran on that configuration on the same build, and
+`make handoff` built the hand-off there, while the rest of the run went on.
 
-**Both revisions are signed off, in the run itself:** `SIGNOFF PASS reacq: 29 passed` and
-`SIGNOFF PASS reacq_eco: 30 passed`, with `signoff/pending` empty. The release bars: `SIGNOFF PASS reacq:
-30 passed` and `SIGNOFF PASS reacq_eco: 31 passed`. The extra DRC rules: `PASS drc 3 of 3 items passed` on the base's GDS (7,695 s); on the ECO's GDS the run's own extra DRC had not ended when this was written (five of its six parts clean, one still running), and the same rules passed in 5,908 s on a replica of the ECO stage whose DEF equals this run's line for line apart from the date. Every project check passed in the run.
+**Both revisions are signed off, in the run itself:** `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS
+reacq_eco: 30 passed`, with `signoff/pending` empty. The release bars: `SIGNOFF PASS reacq: 30 passed` and
+`SIGNOFF PASS reacq_eco: 31 passed`. The extra DRC rules, in configurations of their own: `PASS drc 3 of 3
+items passed` on the base's GDS (3,227 s) and on the ECO's (3,218 s). Every project check passed in the
+run, and `make` ended with status 0.
 
 **RTL freeze** is declared at commit `a6da388`: the RTL in `rtl/` has not changed since. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 ## Base: targets and results
 
-Every figure comes from the release 1.0.1 run (runs/release-1.0.1.rst) at commit `10c582b`, except the
+Every figure comes from the release 1.0.1 run (runs/release-1.0.1.rst) of commit `ec09728`, except the
 size row's first figure, which comes from the first synthesis.
 
 | Target | Required | Measured | Source in the release 1.0.1 run |
@@ -87,7 +90,7 @@ points, the squarer and sector registers of `u_combiner`, rest on 64 random runs
 difference. For those points alone, `make combiner-proof` and `make combiner-proof-eco` prove the
 netlist's next-state function equal to the RTL's at every value of the registers and inputs that feed it,
 by BDDs in ABC, on the netlist that the command exported from each routed database: 27 proved, 0
-undecided and 0 different on each revision, in 85 and 75 s. Neither check compares the scan outputs; the
+undecided and 0 different on each revision, in 32 and 33 s. Neither check compares the scan outputs; the
 scan check's shift simulation drives every chain.
 
 ## Status
@@ -120,6 +123,8 @@ Open or thin, none on the pending list:
 - the `reset_release` run keeps every release more than 1 ns from a clock edge, so a release inside a
   synchroniser's recovery or removal window is not simulated;
 - `flow/hold_correlation.tcl` also times scan data pins in functional mode.
+- the kit's density rules were not checked on either GDS (sign-off's drc notes `density was not checked`);
+  metal and active fill are left to the top level.
 
 ## Using the repository
 
@@ -138,8 +143,9 @@ Open or thin, none on the pending list:
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
 Yosys with read_slang and ABC, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and `patch`, the IHP
 SG13G2 kit in `$PDK_ROOT`, and Python 3.11 with numpy and pytest. `build/` may be a link to a cache
-folder; nothing under it is committed. The release run took 4 h 38 min to the end of the ECO's sign-off (00:46 to 05:24) on 8 threads, the ECO, its
-sign-off and the extra DRC rules included; `--release` and `make handoff` ran beside its last hour.
+folder; nothing under it is committed. The release run took 2 h 43 min (06:18 to 09:01) on 8 threads and 15 cores, the ECO, its sign-off and the
+extra DRC rules included; `--release` on both revisions and `make handoff` ran beside its last 50 min
+and ended by 09:02.
 
 ## Documents
 
