@@ -194,7 +194,7 @@ same set of files, made from that revision's final database.
 ============================================================  ===================================================
 File                                                          Contents
 ============================================================  ===================================================
-``reacq.gds``                                                 layout with fill
+``reacq.gds``                                                 layout with filler cells, without density fill
 ``reacq.lef``                                                 abstract, with every layer that the block uses
                                                               blocked in full, so only TopMetal2 is free above it
 ``reacq_slow.lib``, ``reacq_typ.lib``, ``reacq_fast.lib``     timing models at 1.08 V and 125 C, 1.20 V and 25 C,

@@ -124,7 +124,7 @@ Open or thin, none on the pending list:
   synchroniser's recovery or removal window is not simulated;
 - `flow/hold_correlation.tcl` also times scan data pins in functional mode.
 - the kit's density rules were not checked on either GDS (sign-off's drc notes `density was not checked`);
-  metal and active fill are left to the top level.
+  the GDS holds filler cells but no metal or active density fill, which is left to the top level.
 
 ## Using the repository
 
