@@ -214,8 +214,9 @@ lists the boxes of the TopMetal1 supply straps under ``VDD`` and ``VSS``.
 
 The kit's extraction rules are nominal only, so the slow and fast parasitics are the nominal extraction
 with its capacitance scaled by 1.12 and 0.88, which is what sign-off reads at those corners. The SDC files
-are generated from the design's constraints and the final database by ``flow/handoff_sdc.tcl``, and
-``make handoff`` then reads every set (netlist, SPEF, cell Liberty and SDC of one mode and corner) in a
+are generated from the design's constraints and the final database by ``flow/handoff_sdc.tcl``; the first
+lines of each file say so and give the commit of the checkout and the time at which it was written, and
+list the late and early clock arrival that its port delays carry. ``make handoff`` then reads every set (netlist, SPEF, cell Liberty and SDC of one mode and corner) in a
 plain ``sta`` session and compares the worst slacks with sign-off's (``build/handoff/plain_sta.txt``).
 That comparison uses the cell Liberty of the flow platform, revision 0.1.3, which sign-off reads. The
 kit's own cell Liberty, revision 0.1.4, which the flow and the timing models use, times the same block

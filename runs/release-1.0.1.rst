@@ -270,6 +270,12 @@ against the cell Liberty that sign-off uses::
 
     PLAIN STA PASS: 12 of 12 sets
 
+After the run, the generator's header was changed to name the sign-off command's SDC library without its
+install path and to give the commit and time at which each file is written (commit 11622de). ``make
+handoff`` then ran again on the same build in that checkout, 09:05 to 09:10, with ``-o`` as before, and
+gave the table above line for line; no hand-off file names a path of this machine. ``make handoff-bad``
+ran after it, to 09:11, with status 0.
+
 The plain-``sta`` check was seen to fail on each of its bad inputs (``make handoff-bad``, status 0) on
 this run's build, after the run: a misspelt port (``PLAIN STA FAIL: 0 of 1 sets``, the port not found), a
 core clock arrival 0.1 ns late (setup differs from sign-off) and a command that the generator does not
