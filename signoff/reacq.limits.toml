@@ -80,3 +80,7 @@ max = 0
 figure = "die_area_um2"
 min = 3600000
 max = 3700000
+
+[[goal]]
+figure = "power_mw"
+max = 32.0
