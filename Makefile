@@ -92,6 +92,7 @@ include eco/eco.mk
 include flow/backend.mk
 include tests/equiv.mk
 include tests/eco.mk
+include tests/census.mk
 
 # verification that CI runs on every landing
 model-test:
@@ -106,7 +107,7 @@ function:
 early: $(B)/global_place.odb
 	signoff run signoff/reacq.toml --early $(B)/global_place.odb -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early
 
-ci: model-test cases-check function xcheck xcheck-bad pick-proof pick-proof-bad ci-flow check-floorplan-bad early ci-scan
+ci: model-test cases-check function xcheck xcheck-bad pick-proof pick-proof-bad gating-equiv gating-equiv-bad ci-flow check-floorplan-bad early ci-scan
 
 # the chains are stitched at global placement, so CI checks them there
 ci-scan: $(B)/global_place.odb

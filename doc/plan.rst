@@ -184,6 +184,100 @@ SRAMs, clock gates and synchronisers sit behind wrappers (``sram_512x64``, ``sra
 macro's read data at its pins, so a read issued in one cycle is available from the wrapper two cycles
 later, and nothing else shares the cycle after the macro's clock edge.
 
+Clock gating
+~~~~~~~~~~~~
+
+A group of registers in one unit that share one load enable takes its clock from a ``clock_gate`` of its
+own when it holds 16 bits or more and its enable is high in less than half of its clock's cycles over the
+testbench's workload run. The gate's enable is the group's load enable together with every synchronous
+clear of the group, so a gated register changes in exactly the cycles in which it changed before, and its
+hold multiplexer is left out. Asynchronous resets act on gated registers as before. The test enable of
+every gate is ``test_mode``, so every register is clocked in ``shift`` mode. Groups in the sample and
+fabric domains are gated on their own clock.
+
+The enable duties below come from the enable census (``flow/enable_census.py``), which reads the RTL in
+Yosys, groups the flip-flops by their load enable and counts, in a simulation of the workload run, the
+cycles of each clock in which each enable is high. Release 1.0.1 had 35 gates in front of 5,172 of the
+RTL's 9,857 flip-flops (the window records, the peak-search entries and pending scans, and the correlator
+shadows). The 52 gates of the table add 2,257 flip-flops, so 7,429 are gated. In the release 1.0.1 run the
+flip-flops of these groups took 10.05 mW of internal power in the workload at the typical corner, while
+their enables were high in at most 22.35% of the cycles.
+
+====================  ==================================================  ==============  =============  ============================================
+Unit                  Gated registers                                     Flops           Enable high    Loaded at
+                                                                                          (% of cycles)
+====================  ==================================================  ==============  =============  ============================================
+``sram_512x64``       ``read_data`` of ``u_code_ram0``, 1                 64 each         0.10, 0.05     a macro read
+``sram_512x64``       ``read_data`` of ``u_record_ram0`` to 2             64 each         0.13           a macro read
+``sram_512x32``       ``read_data`` of ``u_bank_ram0``, 1                 32 each         1.61, 0.02     a macro read
+``sram_dual_512x16``  ``read_data``                                       16              18.17          a sample word read
+``sample_writer``     ``sample_write_data``                               16              22.35          every fourth sample
+``ahb_regs``          ``ahb_hrdata``                                      32              9.94           a read transfer
+``ahb_regs``          ``access_write_data``                               32              10.50          a code or status access
+``code_access``       ``access_read_data``                                32              10.50          the acknowledge
+``code_access``       ``capture_*``, ``host_write_data``                  45              4.47           the start of a service
+``code_access``       ``response``                                        32              4.23           a status or code read
+``aiding_port``       descriptor fields, one gate for each beat           60, 48, 48, 58  below 0.01     their descriptor beat
+``aiding_port``       ``status_aid_late``, ``status_aid_malformed``       16 each         below 0.01     a count, up to saturation
+``bank_accumulator``  ``tag_*``                                           32              0.07           a dump start
+``bank_accumulator``  ``word_i``, ``word_q``, ``word_index``              37              1.67           a word from the chain
+``bank_accumulator``  ``write_word``, ``write_index``                     37              1.67           a bank write
+``bank_accumulator``  ``entry_*``                                         31              below 0.01     a combiner entry
+``bank_accumulator``  ``bank_read_data``                                  32              0.05           a combiner read
+``carrier_nco``       ``rate``                                            16              0.07           a pass load
+``combiner``          entry fields                                        33              below 0.01     a new entry
+``combiner``          ``word_head``, ``word_next``, one gate              32 each         0.10           the word queue
+``combiner``          ``coherent_*``, ``power_old``                       68              0.19           a record read
+``combiner``          ``power_hold_1``                                    20              0.19           a record read
+``combiner``          ``square_i``, ``power_hold_2``                      64              0.19           an I square
+``combiner``          ``magnitude``                                       44              0.19           a Q square
+``combiner``          ``power_new``                                       20              0.19           a magnitude
+``combiner``          ``scan_power``                                      20              0.19           a peak-search read
+``combiner``          ``dwell_*``                                         21              below 0.01     a completed dwell
+``peak_search``       ``header_*``                                        17              below 0.01     a scan start
+``peak_search``       ``rpt_dropped``                                     16              below 0.01     a dropped report
+``peak_search``       ``history_near``, ``history_far``                   40              0.19           a power read
+``peak_search``       ``picked_*``                                        65              0.02           each entry's division
+``peak_search``       ``divisor``, ``quotient``                           36              0.15           a division step
+``peak_search``       ``remainder``                                       26              0.05           a division step that fits
+``peak_search``       ``entry_offset``                                    64              0.02           a division result
+``peak_search``       ``beat_data``                                       64              0.02           a report beat
+``replica_gen``       ``code_rate``, ``slot``                             26              0.07           a pass load
+``replica_gen``       ``staging``                                         64              0.21           a pass load or row fetch
+``replica_gen``       ``prime_slot``, ``prime_chip``                      16              below 0.01     a priming start
+``replica_gen``       ``host_read_data``                                  32              below 0.01     a host read
+``sequencer``         ``signal``, ``epochs``, ``intervals``, ``symbols``  39              0.07           a pass load
+``sequencer``         epoch and dwell counters                            30              0.08           a pass load or segment end
+``sequencer``         ``dump_*``, ``close_*``                             32              0.07           a segment end
+``sequencer``         ``status_overruns``                                 16              below 0.01     a count, up to saturation
+``window_state``      ``preload``                                         300             0.14           a preload, write-back, descriptor or priming
+====================  ==================================================  ==============  =============  ============================================
+
+Two gates serve two enable groups each. The preload register has two, since priming loads only its
+replica part (bits 73:0), and it keeps one gate because priming is rare and a second gate would split the
+register. The combiner's word queue loads either its head or its next word from one decision, so both
+share one gate that opens when either may load, and each keeps its hold condition. The epoch counters
+take ``wipe`` (5 bits) under their gate as well, since it is loaded in the same cycles or fewer.
+
+Some groups are left on the free-running clock:
+
+- registers loaded with nearly every sample, whose enables are high in 72.65% to 72.69% of the core
+  cycles: the correlator accumulators, the carrier phase and frequency, the code phase and replica, the
+  sample word and the busy counter;
+- the report port's output and skid registers, whose load enables take ``rpt_ready`` from its pin, which
+  a gate would receive at its early clock arrival;
+- synchroniser stages, and every group under 16 bits.
+
+A gate's output drives at most eight loads, as every clock net does. A group of eight flip-flops or fewer
+hangs directly on its gate, and a larger group gets a sub-tree of its own, which the clock stage builds
+below the gate: ``ceil(n / 8)`` leaf buffers for ``n`` flip-flops, and one more level when there are more
+than eight leaves. The 52 new gates thus need 293 leaf buffers, and 9 more above the leaves of the three
+groups of 65 to 300 flip-flops (the preload register takes 38 leaves under 5 buffers). The gate stands at
+the root of its sub-tree, so its clock arrives earlier than its flip-flops' by the sub-tree's delay, and
+the enable is timed at that real arrival. Two enables come from input ports: ``ahb_hrdata``'s from the
+address phase (45% budget) and ``sample_write_data``'s from ``fe_sample_valid`` (50%). These paths run
+from the port budget to the gate's early arrival, in periods of 20 ns and 122.19 ns.
+
 Clocks and timing budgets
 -------------------------
 

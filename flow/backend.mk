@@ -10,11 +10,16 @@ views: $(B)/views/reacq.lef
 kit_ref := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 
-$(B)/cts.stamp: $(B)/place.stamp flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc FORCE
+# the trees are judged on this stage's database by their power at the typical corner, with each clock gate's
+# activity from the workload
+$(B)/cts.stamp: $(B)/place.stamp flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc flow/clock_power.tcl flow/enable_census.py flow/enable_census.tcl FORCE
 	$(stamp)
 $(B)/cts.odb: $(B)/cts.stamp | $(B)/place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/cts.log
 	FLOW_SDC=constraints/shift.sdc $(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(B)/hold_shift.log
+	python3 flow/enable_census.py --out $(B)/census --threads 4 --gate-activity $(B)/gate_activity.tcl > $(B)/census.log 2>&1 \
+	  || { tail -20 $(B)/census.log; exit 1; }
+	CLOCK_ACTIVITY=$(B)/gate_activity.tcl $(OPENROAD) flow/clock_power.tcl 2>&1 | tee $(B)/clock_power.log
 
 $(B)/route.stamp: $(B)/cts.stamp flow/route.tcl FORCE
 	$(stamp)
@@ -77,12 +82,16 @@ signoff:
 signoff-command: $(B)/final.gds $(B)/views/reacq.lef $(B)/route.png
 	signoff run signoff/reacq.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(FAILED)
 
+# the ECO's disturbance goals are 3% of this base's instances, written into its limits before it is judged
 eco-signoff-command: $(E)/final.gds $(E)/views/reacq.lef $(E)/east.png | signoff-command
-	signoff run signoff/reacq_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(FAILED)
+	python3 eco/eco_limits.py $(B)/final.odb signoff/reacq_eco.limits.toml --out build/checks/eco_limits \
+	  && signoff run signoff/reacq_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(FAILED)
 
 base-checks: $(B)/final.odb $(B)/views/reacq.lef
 	$(MAKE) clock-check CLOCK_DB=$(B)/cts.odb CHECKS_BUILD=build/checks/base_cts || touch $(FAILED)
 	$(MAKE) clock-check CLOCK_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \
+	  || touch $(FAILED)
+	$(MAKE) clock-check-late CLOCK_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \
 	  || touch $(FAILED)
 	$(MAKE) port-check PORT_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \
 	  || touch $(FAILED)
@@ -118,6 +127,8 @@ signoff-reports: | signoff-command eco-signoff-command
 	SIGNOFF_SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*fast*.spef | head -1) $(OPENROAD) flow/hold_correlation.tcl \
 	  > build/checks/reports/hold_correlation.log 2>&1 || touch $(FAILED)
 	tail -45 build/checks/reports/hold_correlation.log
+	$(MAKE) power-census CENSUS_SIGNOFF=$(SIGNOFF_OUT) CENSUS_DB=$(B)/final.odb CENSUS_BUILD=build/checks/census \
+	  || touch $(FAILED)
 
 # the squarer and sector registers that the command's rtl check leaves to random cycles
 .PHONY: combiner-proofs

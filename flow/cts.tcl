@@ -4,8 +4,8 @@ source flow/setup.tcl
 set ::env(FLOW_SDC) $backend_sdc
 load_stage place
 set_routing_layers -signal [join $signal_layers -]
-# the tree is built and balanced on clock wires as extraction reads them
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+# the tree is built, sized and balanced on clock wires as sign-off reads them at the slow corner
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance [expr {$clock_wire_capacitance * $clock_slow_capacitance_scale}]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -33,6 +33,101 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# clock nets above the fanout limit get one more level, eight loads a buffer in order of position
+proc clock_nets {port} {
+  set nets {}
+  set pending [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend nets $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $nets
+}
+set split 0
+foreach port {core_clk sample_clk fabric_clk} {
+  foreach net [clock_nets $port] {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set placed {}
+    foreach pin $loads {
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      lappend placed [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}] $pin]
+    }
+    set placed [lsort -real -index 0 $placed]
+    for {set i 0} {$i < [llength $placed]} {incr i $cts_cluster_size} {
+      set group [lrange $placed $i [expr {$i + $cts_cluster_size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+      insert_buffer -net $net -load_pins [lmap entry $group { lindex $entry 2 }] -buffer_cell [lindex $cts_buffers end] \
+        -location [list $x $y] -buffer_name clksplit_$split -net_name clksplit_${split}_net
+      incr split
+    }
+  }
+}
+puts "clock nets over the fanout limit: $split buffers added"
+estimate_parasitics -placement
+
+# leaf buffers on the smallest size that holds the slew target at the slow corner
+# a leaf drives only sinks, registers or clock gates, so its size changes no other leaf's slew; the levels above
+# keep the builder's buf_8, since on buf_2 throughout the core tree's mean insertion rose from 2.70 to 3.85 ns
+proc leaf_buffers {} {
+  set cells {}
+  foreach port {core_clk sample_clk fabric_clk} {
+    foreach net [clock_nets $port] {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver]} continue
+      set cell [get_cells -of_objects $driver]
+      if {[get_property [get_lib_cells -of_objects $cell] name] ni $::clock_buffer_sizes} continue
+      set leaf 1
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} { set leaf 0 }
+      }
+      if {$leaf} { lappend cells $cell }
+    }
+  }
+  return $cells
+}
+proc worst_load_slew {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set sized [leaf_buffers]
+foreach cell $sized { replace_cell $cell [lindex $clock_buffer_sizes 0] }
+estimate_parasitics -placement
+for {set round 0} {$round < 6} {incr round} {
+  set upsized 0
+  foreach cell $sized {
+    if {[worst_load_slew $cell] <= $clock_slew_target} continue
+    set size [lsearch $clock_buffer_sizes [get_property [get_lib_cells -of_objects $cell] name]]
+    if {$size < [llength $clock_buffer_sizes] - 1} {
+      replace_cell $cell [lindex $clock_buffer_sizes [expr {$size + 1}]]
+      incr upsized
+    }
+  }
+  puts "clock sizing round $round: $upsized buffers one size up"
+  if {!$upsized} break
+  estimate_parasitics -placement
+}
+set over 0
+foreach cell $sized { if {[worst_load_slew $cell] > $clock_slew_target} { incr over } }
+foreach size $clock_buffer_sizes {
+  puts [format "clock buffers on %s: %d" $size [llength [lsearch -all [lmap cell $sized { get_property [get_lib_cells -of_objects $cell] name }] $size]]]
+}
+puts "clock buffers over the [format %.2f $clock_slew_target] ns slew target: $over"
 
 # sinks of the core clock, by the clock gate in front of them
 # a pin whose cell passes the clock on is part of the tree, every other pin is a sink
@@ -123,47 +218,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "gated branches: $added buffers added, $removed gates moved up"
 
-# clock nets above the fanout limit get one more level, eight loads a buffer in order of position
-proc clock_nets {port} {
-  set nets {}
-  set pending [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    lappend nets $net
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property [get_lib_cells -of_objects $cell] name]
-      if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
-        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      }
-    }
-  }
-  return $nets
-}
-set split 0
-foreach port {core_clk sample_clk fabric_clk} {
-  foreach net [clock_nets $port] {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] <= $cts_cluster_size} continue
-    set placed {}
-    foreach pin $loads {
-      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      lappend placed [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}] $pin]
-    }
-    set placed [lsort -real -index 0 $placed]
-    for {set i 0} {$i < [llength $placed]} {incr i $cts_cluster_size} {
-      set group [lrange $placed $i [expr {$i + $cts_cluster_size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
-      insert_buffer -net $net -load_pins [lmap entry $group { lindex $entry 2 }] -buffer_cell [lindex $cts_buffers end] \
-        -location [list $x $y] -buffer_name clksplit_$split -net_name clksplit_${split}_net
-      incr split
-    }
-  }
-}
-puts "clock nets over the fanout limit: $split buffers added"
-estimate_parasitics -placement
 # trunk from the pin into the band
 # the stages are placed along the pin's column to the band's top edge and on to the roots of the tree,
 # and inserted from the far end, since each insert_buffer goes between the port and everything below it
@@ -228,6 +282,21 @@ proc pad_root {port net location} {
       break
     }
     incr count
+  }
+  # the last pad on the buffer size that brings the mean nearest the target, since one buf_4 moves it by
+  # about 0.2 ns
+  set pad [get_cells -quiet -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
+  if {$count > 0 && [llength $pad] == 1 && [get_property [get_lib_cells -of_objects $pad] name] eq $::trunk_pad} {
+    set best [list [expr {abs([late_mean $sinks] - $::clock_insertion)}] $::trunk_pad]
+    foreach cell $::clock_fine_pads {
+      replace_cell $pad $cell
+      estimate_parasitics -placement
+      set miss [expr {abs([late_mean $sinks] - $::clock_insertion)}]
+      if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+    }
+    replace_cell $pad [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "%s: last pad on %s" $port [lindex $best 1]]
   }
   puts [format "%s: %d cells at the root, mean insertion %.3f ns over %d sinks" $port $count [late_mean $sinks] [llength $sinks]]
   if {abs([late_mean $sinks] - $::clock_insertion) > $::gate_tolerance} {
@@ -308,7 +377,7 @@ puts "memory branches: [llength $columns] columns, $sram_cells cells"
 # the core tree's pad goes at the trunk's start, where it drives one trunk stage and delays the register tree
 # and the memory branches alike, once the memory branches load the trunk's end: padded before them, at the
 # trunk's end, one buf_4 drove the whole tree and the mean rose from under 2.65 to 3.013 ns at the stage's end
-pad_root core_clk [$port_net getName] [lindex $stages 0]
+pad_root core_clk [[[$block findBTerm core_clk] getNet] getName] [lindex $stages 0]
 
 # sample and fabric trees, delayed at their pins to the same insertion
 # the delay cells stand in the band next to the pin, since the narrow pin gaps between SRAMs spread

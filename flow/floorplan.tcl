@@ -48,12 +48,8 @@ set row_height [expr {double([$core_site getHeight]) / $micron}]
 
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect_ratio
-set b [expr {-2.0 * ($margin_y * $a + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a))}]
-set die_width [expr {$a * $die_height}]
+# the outline of release 1.0, which the report-pin ECO and the top level hold fixed
+lassign $die_size die_width die_height
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

@@ -19,8 +19,8 @@ set tie_low {sg13g2_tielo L_LO}
 set tie_high {sg13g2_tiehi L_HI}
 
 # floorplan
-set utilization 0.52
-set aspect_ratio 4.0
+# die of release 1.0, sized then at 52% utilization and an aspect ratio of 4
+set die_size {3832.0 958.0}
 set core_margin 10.0
 set macro_halo 15.0
 set narrow_channel 60.0
@@ -79,8 +79,9 @@ set cts_macro_cluster_diameter 300
 set clock_insertion 2.70
 set gate_tolerance 0.05
 set trunk_buffer sg13g2_buf_8
-set trunk_spacing 150.0
+set trunk_spacing 300.0
 set trunk_pad sg13g2_buf_4
+set clock_fine_pads {sg13g2_buf_2 sg13g2_buf_1}
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_delay_step 0.75
 set hold_margin 0.05
@@ -91,6 +92,10 @@ set sram_clock_advance 0.10
 # 2.618 ns, against 2.614 ns extracted and 2.823 ns from the platform's clock values (2.49 mohm/um)
 set clock_wire_resistance 6.5e-4
 set clock_wire_capacitance 1.45e-4
+set clock_slow_capacitance_scale 1.12
+# leaf buffers by slew at the slow corner, the smallest that holds the target
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_slew_target 0.20
 
 # route
 set antenna_diode sg13g2_antennanp

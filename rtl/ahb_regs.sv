@@ -1,6 +1,7 @@
 module ahb_regs (
     input  logic        fabric_clk,
     input  logic        fabric_rst_n,
+    input  logic        test_mode,
 
     input  logic        ahb_hsel,
     input  logic [15:0] ahb_haddr,
@@ -71,6 +72,12 @@ module ahb_regs (
     logic        unused_trans;
     logic [2:0]  settle;
     logic        settled;
+
+    logic        fabric_read;
+    logic        core_read;
+    logic        read_clk;
+    logic        write_load;
+    logic        write_clk;
 
     // address phase decode, SEQ and NONSEQ alike
     assign unused_trans = ahb_htrans[0];
@@ -171,7 +178,6 @@ module ahb_regs (
             read_core     <= 1'b0;
             access_start  <= 1'b0;
             access_write  <= 1'b0;
-            ahb_hrdata    <= '0;
         end else begin
             write_pending <= 1'b0;
             access_start  <= 1'b0;
@@ -188,8 +194,6 @@ module ahb_regs (
                         end else if (fabric_hit) begin
                             write_pending <= ahb_hwrite;
                             write_index   <= ahb_haddr[4:2];
-                            if (!ahb_hwrite)
-                                ahb_hrdata <= read_value;
                         end else begin
                             state         <= CORE_START;
                             ahb_hreadyout <= 1'b0;
@@ -215,8 +219,6 @@ module ahb_regs (
                     if (access_done) begin
                         state         <= IDLE;
                         ahb_hreadyout <= 1'b1;
-                        if (read_core)
-                            ahb_hrdata <= access_read_data;
                     end else if (!link_up) begin
                         state     <= ERROR;
                         ahb_hresp <= 1'b1;
@@ -231,12 +233,43 @@ module ahb_regs (
         end
     end
 
+    // read data
+    assign fabric_read = transfer && (state == IDLE || state == ERROR_LAST) && legal && fabric_hit && !ahb_hwrite;
+    assign core_read   = state == CORE_WAIT && access_done && read_core;
+
+    clock_gate u_read_gate (
+        .clk         (fabric_clk),
+        .enable      (fabric_read || core_read),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge fabric_rst_n) begin
+        if (!fabric_rst_n)
+            ahb_hrdata <= '0;
+        else if (fabric_read)
+            ahb_hrdata <= read_value;
+        else
+            ahb_hrdata <= access_read_data;
+    end
+
     // held for the core until the next core access
     always_ff @(posedge fabric_clk) begin
         if (transfer && (state == IDLE || state == ERROR_LAST) && legal && !fabric_hit && core_hit)
             access_address <= {ahb_haddr[15], ahb_haddr[12:2]};
-        if (state == CORE_START && settled && link_up)
-            access_write_data <= ahb_hwdata;
+    end
+
+    assign write_load = state == CORE_START && settled && link_up;
+
+    clock_gate u_write_gate (
+        .clk         (fabric_clk),
+        .enable      (write_load),
+        .test_enable (test_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        access_write_data <= ahb_hwdata;
     end
 
 endmodule

@@ -1,6 +1,7 @@
 module aiding_port (
     input  logic        core_clk,
     input  logic        core_reset_n,
+    input  logic        test_mode,
 
     // pins; bits 62:60 are reserved in every beat
     /* verilator lint_off UNUSEDSIGNAL */
@@ -84,6 +85,17 @@ module aiding_port (
     logic        count_malformed;
     logic        write_done;
 
+    logic        first_load;
+    logic        phase_load;
+    logic        frequency_load;
+    logic        code_load;
+    logic        first_clk;
+    logic        phase_clk;
+    logic        frequency_clk;
+    logic        code_clk;
+    logic        late_clk;
+    logic        malformed_clk;
+
     // pin registers; the beat taken in this cycle is the one offered while aid_ready was high
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -149,27 +161,63 @@ module aiding_port (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (taken) begin
-            if (marker) begin
-                desc_window    <= beat[59:56];
-                tag            <= beat[55:48];
-                desc_signal    <= beat[47];
-                desc_slot      <= beat[46:43];
-                desc_epochs    <= beat[42:38];
-                desc_intervals <= beat[37:30];
-                desc_wipe      <= beat[29:25];
-                desc_symbols   <= beat[24:0];
-            end else if (expect_beat == EXPECT_PHASE) begin
-                desc_phase <= beat[31:0];
-                desc_rate  <= beat[47:32];
-            end else if (expect_beat == EXPECT_FREQ) begin
-                desc_frequency <= beat[47:0];
-            end else if (expect_beat == EXPECT_CODE) begin
-                desc_code_phase <= beat[35:0];
-                desc_code_rate  <= beat[57:36];
-            end
-        end
+    // descriptor fields, one gate per beat
+    assign first_load     = taken & marker;
+    assign phase_load     = taken & ~marker & (expect_beat == EXPECT_PHASE);
+    assign frequency_load = taken & ~marker & (expect_beat == EXPECT_FREQ);
+    assign code_load      = taken & ~marker & (expect_beat == EXPECT_CODE);
+
+    clock_gate u_first_gate (
+        .clk         (core_clk),
+        .enable      (first_load),
+        .test_enable (test_mode),
+        .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+        desc_window    <= beat[59:56];
+        tag            <= beat[55:48];
+        desc_signal    <= beat[47];
+        desc_slot      <= beat[46:43];
+        desc_epochs    <= beat[42:38];
+        desc_intervals <= beat[37:30];
+        desc_wipe      <= beat[29:25];
+        desc_symbols   <= beat[24:0];
+    end
+
+    clock_gate u_phase_gate (
+        .clk         (core_clk),
+        .enable      (phase_load),
+        .test_enable (test_mode),
+        .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+        desc_phase <= beat[31:0];
+        desc_rate  <= beat[47:32];
+    end
+
+    clock_gate u_frequency_gate (
+        .clk         (core_clk),
+        .enable      (frequency_load),
+        .test_enable (test_mode),
+        .gated_clk   (frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk) begin
+        desc_frequency <= beat[47:0];
+    end
+
+    clock_gate u_code_gate (
+        .clk         (core_clk),
+        .enable      (code_load),
+        .test_enable (test_mode),
+        .gated_clk   (code_clk)
+    );
+
+    always_ff @(posedge code_clk) begin
+        desc_code_phase <= beat[35:0];
+        desc_code_rate  <= beat[57:36];
     end
 
     // acceptance of the last beat
@@ -272,17 +320,38 @@ module aiding_port (
 
     // counters
     always_ff @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            status_aid_late      <= 16'd0;
-            status_aid_malformed <= 16'd0;
-            event_aid            <= 1'b0;
-        end else begin
+        if (!core_reset_n)
+            event_aid <= 1'b0;
+        else
             event_aid <= count_late | count_malformed | lost | unloaded;
-            if (count_late & (status_aid_late != 16'hffff))
-                status_aid_late <= status_aid_late + 16'd1;
-            if (count_malformed & (status_aid_malformed != 16'hffff))
-                status_aid_malformed <= status_aid_malformed + 16'd1;
-        end
+    end
+
+    clock_gate u_late_gate (
+        .clk         (core_clk),
+        .enable      (count_late & (status_aid_late != 16'hffff)),
+        .test_enable (test_mode),
+        .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            status_aid_late <= 16'd0;
+        else
+            status_aid_late <= status_aid_late + 16'd1;
+    end
+
+    clock_gate u_malformed_gate (
+        .clk         (core_clk),
+        .enable      (count_malformed & (status_aid_malformed != 16'hffff)),
+        .test_enable (test_mode),
+        .gated_clk   (malformed_clk)
+    );
+
+    always_ff @(posedge malformed_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            status_aid_malformed <= 16'd0;
+        else
+            status_aid_malformed <= status_aid_malformed + 16'd1;
     end
 
 endmodule

@@ -3,6 +3,7 @@ module bank_accumulator #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_mode,
 
     // dump tag from the sequencer
     input  logic               corr_valid,
@@ -76,36 +77,42 @@ module bank_accumulator #(
     logic [7:0] tag_dwell;
 
     logic       dump_start;
+    logic       tag_clk;
 
     assign dump_start = corr_valid && corr_dump;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (dump_start),
+        .test_enable (test_mode),
+        .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_window <= '0;
             tag_parity <= 1'b0;
-        end else if (dump_start) begin
+        end else begin
             tag_window <= dump_window;
             tag_parity <= dump_parity;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (dump_start) begin
-            tag_epoch <= close_epoch;
-            tag_last <= close_last;
-            tag_interval_first <= close_first;
-            tag_done <= close_done;
-            tag_sign <= close_sign;
-            tag_block <= close_block;
-            tag_dwell <= close_dwell;
-        end
+    always_ff @(posedge tag_clk) begin
+        tag_epoch <= close_epoch;
+        tag_last <= close_last;
+        tag_interval_first <= close_first;
+        tag_done <= close_done;
+        tag_sign <= close_sign;
+        tag_block <= close_block;
+        tag_dwell <= close_dwell;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tag_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_first <= 1'b0;
             tag_close <= 1'b0;
-        end else if (dump_start) begin
+        end else begin
             tag_first <= dump_first;
             tag_close <= dump_close && !dump_discard;
         end
@@ -118,15 +125,21 @@ module bank_accumulator #(
     logic signed [15:0]  word_q;
     logic [4:0]          word_index;
     logic                take;
+    logic                word_clk;
 
     assign take = busy && chain_valid;
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            word_i <= chain_i;
-            word_q <= chain_q;
-            word_index <= take_count;
-        end
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        word_i <= chain_i;
+        word_q <= chain_q;
+        word_index <= take_count;
     end
 
     // a later dump reads word k two cycles before the chain delivers it, on odd cycles from the dump
@@ -164,18 +177,25 @@ module bank_accumulator #(
     logic        load_write;
     logic [4:0]  load_index;
     logic        load_final;
+    logic        write_clk;
 
     assign load_write = (take && tag_first) || read_back;
     assign load_index = tag_first ? take_count : word_index;
     assign load_final = load_write && load_index == 5'(TAPS - 1);
 
-    always_ff @(posedge clk) begin
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (load_write),
+        .test_enable (test_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (take && tag_first)
             write_word <= {chain_i, chain_q};
-        else if (read_back)
+        else
             write_word <= {clamped_i, clamped_q};
-        if (load_write)
-            write_index <= load_index;
+        write_index <= load_index;
     end
 
     // finishing a dump: dump_done comes with the last write unless the entry must wait for a free slot
@@ -273,19 +293,26 @@ module bank_accumulator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (post) begin
-            entry_window <= tag_window;
-            entry_parity <= tag_parity;
-            entry_epoch <= tag_epoch;
-            entry_last <= tag_last;
-            entry_first <= tag_interval_first;
-            entry_done <= tag_done;
-            entry_sign <= tag_sign;
-            entry_saturated <= epoch_flag;
-            entry_block <= tag_block;
-            entry_dwell <= tag_dwell;
-        end
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (post),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        entry_window <= tag_window;
+        entry_parity <= tag_parity;
+        entry_epoch <= tag_epoch;
+        entry_last <= tag_last;
+        entry_first <= tag_interval_first;
+        entry_done <= tag_done;
+        entry_sign <= tag_sign;
+        entry_saturated <= epoch_flag;
+        entry_block <= tag_block;
+        entry_dwell <= tag_dwell;
     end
 
     // combiner read request, served in a cycle that the dump leaves free
@@ -326,9 +353,21 @@ module bank_accumulator #(
             request_parity <= bank_read_parity;
             request_address <= bank_read_address;
         end
+    end
+
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (|request_back),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (request_back[0])
             bank_read_data <= bank0_read_data;
-        else if (request_back[1])
+        else
             bank_read_data <= bank1_read_data;
     end
 

@@ -1,6 +1,7 @@
 module carrier_nco (
     input  logic              core_clk,
     input  logic              core_reset_n,
+    input  logic              test_mode,
     input  logic              seq_issue,
     input  logic              seq_pass_load,
     input  logic [3:0]        head_sample,
@@ -23,6 +24,7 @@ module carrier_nco (
     logic signed [2:0] sample_q;
     logic signed [4:0] mixed_i;
     logic signed [4:0] mixed_q;
+    logic              rate_clk;
 
     // phase and frequency after the sample at the head
     assign final_phase     = phase + frequency[47:16];
@@ -33,11 +35,22 @@ module carrier_nco (
         if (seq_pass_load) begin
             phase     <= preload_phase;
             frequency <= preload_frequency;
-            rate      <= preload_rate;
         end else if (seq_issue) begin
             phase     <= final_phase;
             frequency <= final_frequency;
         end
+    end
+
+    // the rate changes only at a pass load
+    clock_gate u_rate_gate (
+        .clk         (core_clk),
+        .enable      (seq_pass_load),
+        .test_enable (test_mode),
+        .gated_clk   (rate_clk)
+    );
+
+    always_ff @(posedge rate_clk) begin
+        rate <= preload_rate;
     end
 
     // sector table

@@ -1,6 +1,7 @@
 module code_access (
     input  logic        fabric_clk,
     input  logic        core_link_reset_n,
+    input  logic        test_mode,
 
     input  logic        access_start,
     input  logic        access_write,
@@ -79,6 +80,12 @@ module code_access (
     logic [2:0]  event_toggle;
     logic [2:0]  event_hold [3];
 
+    logic        answer_clk;
+    logic        capture_clk;
+    logic        status_read;
+    logic        host_read;
+    logic        response_clk;
+
     // request toggle, address and data held by ahb_regs until the acknowledge
     always_ff @(posedge fabric_clk or negedge core_link_reset_n) begin
         if (!core_link_reset_n) begin
@@ -109,9 +116,15 @@ module code_access (
     assign acknowledged = waiting && ack_synced == request_toggle;
 
     // the response stays unchanged from the acknowledge until the next request
-    always_ff @(posedge fabric_clk) begin
-        if (acknowledged)
-            access_read_data <= response;
+    clock_gate u_answer_gate (
+        .clk         (fabric_clk),
+        .enable      (acknowledged),
+        .test_enable (test_mode),
+        .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+        access_read_data <= response;
     end
 
     // core side of the handshake
@@ -140,19 +153,26 @@ module code_access (
         end
     end
 
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
+    // request capture
+    clock_gate u_capture_gate (
+        .clk         (core_clk),
+        .enable      (service_start),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             capture_write   <= 1'b0;
             capture_address <= '0;
-        end else if (service_start) begin
+        end else begin
             capture_write   <= access_write;
             capture_address <= access_address;
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (service_start)
-            host_write_data <= access_write_data;
+    always_ff @(posedge capture_clk) begin
+        host_write_data <= access_write_data;
     end
 
     assign host_write = capture_write;
@@ -191,8 +211,18 @@ module code_access (
     end
 
     // core registers
-    always_ff @(posedge core_clk) begin
-        if (state == DECODE && !capture_address[11]) begin
+    assign status_read = state == DECODE && !capture_address[11];
+    assign host_read   = state == HOST && host_done && !capture_write;
+
+    clock_gate u_response_gate (
+        .clk         (core_clk),
+        .enable      (status_read || host_read),
+        .test_enable (test_mode),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+        if (status_read) begin
             case (capture_address[2:0])
                 3'd0:    response <= {21'd0, status_in_block, status_sample_reset, status_block_seen, status_last_block};
                 3'd1:    response <= {16'd0, status_overruns};
@@ -203,7 +233,7 @@ module code_access (
                 3'd6:    response <= status_busy_cycles;
                 default: response <= '0;
             endcase
-        end else if (state == HOST && host_done && !capture_write) begin
+        end else begin
             response <= host_read_data;
         end
     end

@@ -3,6 +3,7 @@ module combiner #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_mode,
 
     input  logic [4:0]         cfg_power_shift,
     input  logic [7:0]         cfg_bin_step,
@@ -96,11 +97,19 @@ module combiner #(
     logic [1:0] near;
     logic       far;
     logic       take_entry;
+    logic       entry_clk;
 
     assign take_entry = entry_valid && entry_ready;
     assign ram = window[3:2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (take_entry),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= '0;
             near <= '0;
@@ -111,7 +120,7 @@ module combiner #(
             interval_first <= 1'b0;
             done <= 1'b0;
             sign <= 1'b0;
-        end else if (take_entry) begin
+        end else begin
             window <= entry_window;
             near[0] <= entry_window[3:2] == 2'd0;
             near[1] <= entry_window[3:2] == 2'd1;
@@ -125,11 +134,9 @@ module combiner #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take_entry) begin
-            block <= entry_block;
-            dwell <= entry_dwell;
-        end
+    always_ff @(posedge entry_clk) begin
+        block <= entry_block;
+        dwell <= entry_dwell;
     end
 
     // bin phasors, one sector of eight per bin
@@ -159,6 +166,7 @@ module combiner #(
     logic [31:0] word_next;
     logic        fetch;
     logic        pop;
+    logic        queue_clk;
 
     assign fetch = state != IDLE && state != FINISH && fetch_tap != 6'(TAPS)
                    && !fetch_outstanding && !bank_read && word_count != 2'd2;
@@ -192,6 +200,18 @@ module combiner #(
             bank_read_parity <= parity;
             bank_read_address <= {window, fetch_tap[4:0]};
         end
+    end
+
+    // both queue words share one gate, since one decision loads the one or the other, and the body keeps
+    // its hold conditions, so the gate opens whenever either word may load
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (pop || bank_read_valid),
+        .test_enable (test_mode),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         if (pop) begin
             word_head <= word_count == 2'd2 ? word_next : bank_read_data;
             if (word_count == 2'd2)
@@ -314,6 +334,7 @@ module combiner #(
     logic signed [21:0] coherent_q;
     logic [19:0]        power_old;
     logic               coherent_saturated;
+    logic               coherent_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -328,20 +349,25 @@ module combiner #(
     end
 
     // the first epoch of an interval writes, since the record is not trusted before then
-    always_ff @(posedge clk) begin
-        if (record_valid) begin
-            power_old <= record[19:0];
-            if (epoch == 5'd0) begin
-                coherent_raw_i <= 23'(record_rotated_i);
-                coherent_raw_q <= 23'(record_rotated_q);
-                coherent_clamp_i <= 1'b0;
-                coherent_clamp_q <= 1'b0;
-            end else begin
-                coherent_raw_i <= coherent_sum_i;
-                coherent_raw_q <= coherent_sum_q;
-                coherent_clamp_i <= coherent_over_i;
-                coherent_clamp_q <= coherent_over_q;
-            end
+    clock_gate u_coherent_gate (
+        .clk         (clk),
+        .enable      (record_valid),
+        .test_enable (test_mode),
+        .gated_clk   (coherent_clk)
+    );
+
+    always_ff @(posedge coherent_clk) begin
+        power_old <= record[19:0];
+        if (epoch == 5'd0) begin
+            coherent_raw_i <= 23'(record_rotated_i);
+            coherent_raw_q <= 23'(record_rotated_q);
+            coherent_clamp_i <= 1'b0;
+            coherent_clamp_q <= 1'b0;
+        end else begin
+            coherent_raw_i <= coherent_sum_i;
+            coherent_raw_q <= coherent_sum_q;
+            coherent_clamp_i <= coherent_over_i;
+            coherent_clamp_q <= coherent_over_q;
         end
     end
 
@@ -362,6 +388,8 @@ module combiner #(
     logic        square_is_q;
     logic [43:0] square;
     logic [43:0] square_i;
+    logic        square_load;
+    logic        square_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -391,19 +419,37 @@ module combiner #(
         product_cross <= operand[21:11] * operand[10:0];
         product_low <= operand[10:0] * operand[10:0];
         square <= {product_high, 22'd0} + {10'd0, product_cross, 12'd0} + {22'd0, product_low};
-        if (square_valid && !square_is_q)
-            square_i <= square;
     end
 
     // power old value follows the record two cycles a step
     logic [19:0] power_hold_1;
     logic [19:0] power_hold_2;
+    logic        hold_clk;
 
-    always_ff @(posedge clk) begin
-        if (coherent_second)
-            power_hold_1 <= power_old;
-        if (square_valid && !square_is_q)
-            power_hold_2 <= power_hold_1;
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (coherent_second),
+        .test_enable (test_mode),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        power_hold_1 <= power_old;
+    end
+
+    // I square and its power, waiting for Q
+    assign square_load = square_valid && !square_is_q;
+
+    clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (square_load),
+        .test_enable (test_mode),
+        .gated_clk   (square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
+        square_i <= square;
+        power_hold_2 <= power_hold_1;
     end
 
     // scaled power and non-coherent sum
@@ -416,6 +462,8 @@ module combiner #(
     logic        power_valid;
     logic [19:0] power_new;
     logic        power_saturated;
+    logic        magnitude_clk;
+    logic        power_clk;
 
     assign magnitude_shifted = magnitude >> cfg_power_shift;
     assign scaled_over = |magnitude_shifted[43:20];
@@ -434,18 +482,32 @@ module combiner #(
         end
     end
 
+    clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (square_valid && square_is_q),
+        .test_enable (test_mode),
+        .gated_clk   (magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk) begin
+        magnitude <= square_i + square;
+    end
+
     // a saturated scaled power saturates the sum too, so the add does not wait for the clamp
-    always_ff @(posedge clk) begin
-        if (square_valid && square_is_q)
-            magnitude <= square_i + square;
-        if (magnitude_valid) begin
-            if (power_over)
-                power_new <= 20'hfffff;
-            else if (interval_first)
-                power_new <= magnitude_shifted[19:0];
-            else
-                power_new <= power_sum[19:0];
-        end
+    clock_gate u_power_gate (
+        .clk         (clk),
+        .enable      (magnitude_valid),
+        .test_enable (test_mode),
+        .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+        if (power_over)
+            power_new <= 20'hfffff;
+        else if (interval_first)
+            power_new <= magnitude_shifted[19:0];
+        else
+            power_new <= power_sum[19:0];
     end
 
     // record writes, in the order of the reads
@@ -499,6 +561,7 @@ module combiner #(
     logic [1:0] scan_near_0;
     logic [1:0] scan_near_1;
     logic [3:0] scan_far;
+    logic       scan_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -516,12 +579,19 @@ module combiner #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_scan_gate (
+        .clk         (clk),
+        .enable      (scan_near_0[1] || scan_near_1[1] || scan_far[3]),
+        .test_enable (test_mode),
+        .gated_clk   (scan_clk)
+    );
+
+    always_ff @(posedge scan_clk) begin
         if (scan_near_0[1])
             scan_power <= record0_read_data[19:0];
         else if (scan_near_1[1])
             scan_power <= record1_read_data[19:0];
-        else if (scan_far[3])
+        else
             scan_power <= far_read_data[19:0];
     end
 
@@ -582,6 +652,8 @@ module combiner #(
 
     // entry sequencing
     logic [1:0] drop_wait;
+    logic       dwell_load;
+    logic       dwell_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -597,10 +669,6 @@ module combiner #(
             scan_drop <= 1'b0;
             scan_drop_window <= '0;
             dwell_valid <= 1'b0;
-            dwell_window <= '0;
-            dwell_block <= '0;
-            dwell_count <= '0;
-            dwell_saturated <= 1'b0;
         end else begin
             scan_drop <= 1'b0;
             dwell_valid <= 1'b0;
@@ -669,17 +737,36 @@ module combiner #(
 
                 default: begin
                     dwell_flag[window] <= run_saturated;
-                    if (done) begin
+                    if (done)
                         dwell_valid <= 1'b1;
-                        dwell_window <= window;
-                        dwell_block <= block;
-                        dwell_count <= dwell;
-                        dwell_saturated <= run_saturated;
-                    end
                     entry_ready <= 1'b1;
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // completed dwell, taken in FINISH and in the unused state codes, as the case default above
+    assign dwell_load = state >= FINISH && done;
+
+    clock_gate u_dwell_gate (
+        .clk         (clk),
+        .enable      (dwell_load),
+        .test_enable (test_mode),
+        .gated_clk   (dwell_clk)
+    );
+
+    always_ff @(posedge dwell_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dwell_window <= '0;
+            dwell_block <= '0;
+            dwell_count <= '0;
+            dwell_saturated <= 1'b0;
+        end else begin
+            dwell_window <= window;
+            dwell_block <= block;
+            dwell_count <= dwell;
+            dwell_saturated <= run_saturated;
         end
     end
 

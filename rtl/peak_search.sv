@@ -105,11 +105,23 @@ module peak_search #(
     logic        fits;
     logic [25:0] trial;
     logic [7:0]  offset;
+    logic        divide_first;
+    logic        divide_shift;
 
     // report beats
     logic [3:0]  send_index;
     logic        beat_load;
     logic        beat_fill;
+
+    // gated clocks
+    logic        header_clk;
+    logic        dropped_clk;
+    logic        history_clk;
+    logic        picked_clk;
+    logic        divisor_clk;
+    logic        remainder_clk;
+    logic        offset_clk;
+    logic        beat_clk;
 
     // pending set and drop
     always_comb begin
@@ -172,24 +184,39 @@ module peak_search #(
         assign pending_saturated[w] = saturated;
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            header_block     <= pending_block[lowest];
-            header_dwell     <= pending_dwell[lowest];
-            header_saturated <= pending_saturated[lowest];
-        end
+    clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_mode),
+        .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+        header_block     <= pending_block[lowest];
+        header_dwell     <= pending_dwell[lowest];
+        header_saturated <= pending_saturated[lowest];
     end
 
     // drop count
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             event_report_drop <= 1'b0;
-            rpt_dropped       <= '0;
-        end else begin
+        else
             event_report_drop <= drop_pending | drop_active;
-            if ((drop_pending || drop_active) && rpt_dropped != 16'hFFFF)
-                rpt_dropped <= rpt_dropped + 16'd1;
-        end
+    end
+
+    clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      ((drop_pending || drop_active) && rpt_dropped != 16'hFFFF),
+        .test_enable (test_mode),
+        .gated_clk   (dropped_clk)
+    );
+
+    always_ff @(posedge dropped_clk or negedge rst_n) begin
+        if (!rst_n)
+            rpt_dropped <= '0;
+        else
+            rpt_dropped <= rpt_dropped + 16'd1;
     end
 
     // scan control
@@ -319,11 +346,16 @@ module peak_search #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == READ && power_valid) begin
-            history_near <= power;
-            history_far  <= history_near;
-        end
+    clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (state == READ && power_valid),
+        .test_enable (test_mode),
+        .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+        history_near <= power;
+        history_far  <= history_near;
     end
 
     // The candidate is the tap before the arriving one. A bin's last tap is completed by the next
@@ -401,33 +433,62 @@ module peak_search #(
                          - $signed({2'b0, picked_right});
 
     // the picked entry is registered first, since its selection and the subtraction do not fit one cycle
+    clock_gate u_picked_gate (
+        .clk         (clk),
+        .enable      (state == DIVIDE && divide_step == 4'd0),
+        .test_enable (test_mode),
+        .gated_clk   (picked_clk)
+    );
+
+    always_ff @(posedge picked_clk) begin
+        picked_power <= entry_power[pick];
+        picked_left  <= entry_left[pick];
+        picked_right <= entry_right[pick];
+        picked_tap   <= entry_tap[pick];
+    end
+
+    // divider steps
+    assign divide_first = state == DIVIDE && divide_step == 4'd1;
+    assign divide_shift = state == DIVIDE && divide_step >= 4'd2 && divide_step <= 4'd9;
+
     always_ff @(posedge clk) begin
-        if (state == DIVIDE && divide_step == 4'd0) begin
-            picked_power <= entry_power[pick];
-            picked_left  <= entry_left[pick];
-            picked_right <= entry_right[pick];
-            picked_tap   <= entry_tap[pick];
+        if (divide_first) begin
+            negative  <= picked_left > picked_right;
+            no_offset <= picked_tap == '0 || picked_tap == LAST_TAP || denominator <= 0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == DIVIDE) begin
-            if (divide_step == 4'd1) begin
-                negative  <= picked_left > picked_right;
-                if (picked_left > picked_right)
-                    remainder <= {picked_left - picked_right, 6'd0};
-                else
-                    remainder <= {picked_right - picked_left, 6'd0};
-                divisor   <= {denominator[20:0], 7'd0};
-                no_offset <= picked_tap == '0 || picked_tap == LAST_TAP || denominator <= 0;
-                quotient  <= '0;
-            end else if (divide_step >= 4'd2 && divide_step <= 4'd9) begin
-                if (fits)
-                    remainder <= trial;
-                quotient <= {quotient[6:0], fits};
-                divisor  <= divisor >> 1;
-            end
+    clock_gate u_divisor_gate (
+        .clk         (clk),
+        .enable      (divide_first || divide_shift),
+        .test_enable (test_mode),
+        .gated_clk   (divisor_clk)
+    );
+
+    always_ff @(posedge divisor_clk) begin
+        if (divide_first) begin
+            divisor  <= {denominator[20:0], 7'd0};
+            quotient <= '0;
+        end else begin
+            divisor  <= divisor >> 1;
+            quotient <= {quotient[6:0], fits};
         end
+    end
+
+    clock_gate u_remainder_gate (
+        .clk         (clk),
+        .enable      (divide_first || (divide_shift && fits)),
+        .test_enable (test_mode),
+        .gated_clk   (remainder_clk)
+    );
+
+    always_ff @(posedge remainder_clk) begin
+        if (divide_shift)
+            remainder <= trial;
+        else if (picked_left > picked_right)
+            remainder <= {picked_left - picked_right, 6'd0};
+        else
+            remainder <= {picked_right - picked_left, 6'd0};
     end
 
     assign fits  = {2'd0, remainder} >= divisor;
@@ -444,9 +505,15 @@ module peak_search #(
             offset = {1'b0, quotient[6:0]};
     end
 
-    always_ff @(posedge clk) begin
-        if (state == DIVIDE && divide_step == 4'd10)
-            entry_offset[pick] <= offset;
+    clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (state == DIVIDE && divide_step == 4'd10),
+        .test_enable (test_mode),
+        .gated_clk   (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+        entry_offset[pick] <= offset;
     end
 
     // report beats: the header, then entries 0 to 7
@@ -462,14 +529,19 @@ module peak_search #(
             beat_valid <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-        if (beat_fill) begin
-            if (send_index == '0)
-                beat_data <= {1'b1, 3'd0, scan_window, header_block, header_dwell, header_saturated, 39'd0};
-            else
-                beat_data <= {1'b0, pick, 2'd0, entry_bin[pick], entry_tap[pick], 3'd0,
-                              entry_offset[pick], 20'd0, entry_power[pick]};
-        end
+    clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (beat_fill),
+        .test_enable (test_mode),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+        if (send_index == '0)
+            beat_data <= {1'b1, 3'd0, scan_window, header_block, header_dwell, header_saturated, 39'd0};
+        else
+            beat_data <= {1'b0, pick, 2'd0, entry_bin[pick], entry_tap[pick], 3'd0,
+                          entry_offset[pick], 20'd0, entry_power[pick]};
     end
 
 endmodule

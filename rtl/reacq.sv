@@ -93,6 +93,7 @@ module reacq #(
     sample_writer u_sample_writer (
         .sample_clk           (sample_clk),
         .sample_reset_n       (sample_reset_n),
+        .test_mode            (test_mode),
         .fe_sample_i          (fe_sample_i),
         .fe_sample_q          (fe_sample_q),
         .fe_sample_valid      (fe_sample_valid),
@@ -109,6 +110,7 @@ module reacq #(
         .write_data    (sample_write_data),
         .read_clk      (core_clk),
         .read_rst_n    (core_reset_n),
+        .test_mode     (test_mode),
         .read_enable   (sample_read_enable),
         .read_address  (sample_read_address),
         .read_data     (sample_read_data)
@@ -240,6 +242,7 @@ module reacq #(
         .core_clk               (core_clk),
         .core_reset_n           (core_reset_n),
         .sample_link_reset_n    (sample_link_reset_n),
+        .test_mode              (test_mode),
         .sample_block_gray      (sample_block_gray),
         .sample_read_enable     (sample_read_enable),
         .sample_read_address    (sample_read_address),
@@ -393,6 +396,7 @@ module reacq #(
     carrier_nco u_carrier_nco (
         .core_clk          (core_clk),
         .core_reset_n      (core_reset_n),
+        .test_mode         (test_mode),
         .seq_issue         (seq_issue),
         .seq_pass_load     (seq_pass_load),
         .head_sample       (head_sample),
@@ -432,6 +436,7 @@ module reacq #(
     ) u_replica_gen (
         .core_clk           (core_clk),
         .core_reset_n       (core_reset_n),
+        .test_mode          (test_mode),
         .seq_issue          (seq_issue),
         .seq_pass_load      (seq_pass_load),
         .seq_pass_active    (seq_pass_active),
@@ -479,6 +484,7 @@ module reacq #(
     sram_512x64 u_code_ram0 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (code0_enable),
         .write      (code0_write),
         .address    (code0_address),
@@ -490,6 +496,7 @@ module reacq #(
     sram_512x64 u_code_ram1 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (code1_enable),
         .write      (code1_write),
         .address    (code1_address),
@@ -502,6 +509,7 @@ module reacq #(
     aiding_port u_aiding_port (
         .core_clk             (core_clk),
         .core_reset_n         (core_reset_n),
+        .test_mode            (test_mode),
         .aid_data             (aid_data),
         .aid_valid            (aid_valid),
         .aid_ready            (aid_ready),
@@ -591,6 +599,7 @@ module reacq #(
     ) u_bank_accumulator (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
+        .test_mode         (test_mode),
         .corr_valid        (corr_valid),
         .corr_dump         (corr_dump),
         .dump_window       (dump_window),
@@ -643,6 +652,7 @@ module reacq #(
     sram_512x32 u_bank_ram0 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (bank0_enable),
         .write      (bank0_write),
         .address    (bank0_address),
@@ -654,6 +664,7 @@ module reacq #(
     sram_512x32 u_bank_ram1 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (bank1_enable),
         .write      (bank1_write),
         .address    (bank1_address),
@@ -703,6 +714,7 @@ module reacq #(
     ) u_combiner (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
         .cfg_power_shift    (cfg_power_shift),
         .cfg_bin_step       (cfg_bin_step),
         .entry_valid        (entry_valid),
@@ -761,6 +773,7 @@ module reacq #(
     sram_512x64 u_record_ram0 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (record0_enable),
         .write      (record0_write),
         .address    (record0_address),
@@ -772,6 +785,7 @@ module reacq #(
     sram_512x64 u_record_ram1 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (record1_enable),
         .write      (record1_write),
         .address    (record1_address),
@@ -783,6 +797,7 @@ module reacq #(
     sram_512x64 u_record_ram2 (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .enable     (record2_enable),
         .write      (record2_write),
         .address    (record2_address),
@@ -855,6 +870,7 @@ module reacq #(
     ahb_regs u_ahb_regs (
         .fabric_clk        (fabric_clk),
         .fabric_rst_n      (fabric_rst_n),
+        .test_mode         (test_mode),
         .link_ready        (link_ready),
         .ahb_hsel          (ahb_hsel),
         .ahb_haddr         (ahb_haddr),
@@ -885,6 +901,7 @@ module reacq #(
     code_access u_code_access (
         .fabric_clk           (fabric_clk),
         .core_link_reset_n    (core_link_reset_n),
+        .test_mode            (test_mode),
         .link_ready           (link_ready),
         .access_start         (access_start),
         .access_write         (access_write),

@@ -3,6 +3,7 @@ module replica_gen #(
 ) (
     input  logic        core_clk,
     input  logic        core_reset_n,
+    input  logic        test_mode,
 
     // sequencer
     input  logic        seq_issue,
@@ -126,6 +127,12 @@ module replica_gen #(
     logic        host_busy;
     logic        host_upper_held;
 
+    logic        pass_clk;
+    logic        staging_clk;
+    logic        prime_load;
+    logic        prime_clk;
+    logic        host_clk;
+
     // code phase step, shared by the pass load and the running update
     assign step_phase = seq_pass_load ? preload_code_phase : code_next;
     assign step_rate  = seq_pass_load ? preload_code_rate : code_rate;
@@ -175,21 +182,41 @@ module replica_gen #(
             code_row     <= preload_code_phase[35:30];
             code_quarter <= preload_code_phase[23:22];
             code_next  <= step_next;
-            code_rate  <= preload_code_rate;
-            slot       <= preload_slot;
             span       <= preload_span;
-            staging    <= preload_staging;
-        end else begin
-            if (seq_issue) begin
-                code_row     <= code_next[35:30];
-                code_quarter <= code_next[23:22];
-                code_next  <= step_next;
-                if (chip_cross)
-                    span <= {span[7:0], feed};
-            end
-            if (landed_kind == READ_FETCH)
-                staging <= landed_data;
+        end else if (seq_issue) begin
+            code_row     <= code_next[35:30];
+            code_quarter <= code_next[23:22];
+            code_next  <= step_next;
+            if (chip_cross)
+                span <= {span[7:0], feed};
         end
+    end
+
+    // rate and slot are fixed for a pass
+    clock_gate u_pass_gate (
+        .clk         (core_clk),
+        .enable      (seq_pass_load),
+        .test_enable (test_mode),
+        .gated_clk   (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+        code_rate <= preload_code_rate;
+        slot      <= preload_slot;
+    end
+
+    clock_gate u_staging_gate (
+        .clk         (core_clk),
+        .enable      (seq_pass_load | (landed_kind == READ_FETCH)),
+        .test_enable (test_mode),
+        .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+        if (seq_pass_load)
+            staging <= preload_staging;
+        else
+            staging <= landed_data;
     end
 
     // state after the sample at the head, for the write-back
@@ -320,11 +347,18 @@ module replica_gen #(
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if ((prime_state == PRIME_IDLE) & preload_valid & ~preload_primed) begin
-            prime_slot <= preload_slot;
-            prime_chip <= preload_code_phase[35:24];
-        end
+    assign prime_load = (prime_state == PRIME_IDLE) & preload_valid & ~preload_primed;
+
+    clock_gate u_prime_gate (
+        .clk         (core_clk),
+        .enable      (prime_load),
+        .test_enable (test_mode),
+        .gated_clk   (prime_clk)
+    );
+
+    always_ff @(posedge prime_clk) begin
+        prime_slot <= preload_slot;
+        prime_chip <= preload_code_phase[35:24];
     end
 
     // row 63 holds 60 chips, so its last eight sit in bits 59:52
@@ -360,9 +394,15 @@ module replica_gen #(
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (landed_kind == READ_HOST)
-            host_read_data <= host_upper_held ? landed_data[63:32] : landed_data[31:0];
+    clock_gate u_host_gate (
+        .clk         (core_clk),
+        .enable      (landed_kind == READ_HOST),
+        .test_enable (test_mode),
+        .gated_clk   (host_clk)
+    );
+
+    always_ff @(posedge host_clk) begin
+        host_read_data <= host_upper_held ? landed_data[63:32] : landed_data[31:0];
     end
 
 endmodule

@@ -2,6 +2,7 @@ module sequencer (
     input  logic        core_clk,
     input  logic        core_reset_n,
     input  logic        sample_link_reset_n,
+    input  logic        test_mode,
 
     // sample crossing and memory port B
     input  logic [1:0]  sample_block_gray,
@@ -158,6 +159,12 @@ module sequencer (
     logic [15:0] current_word;
     logic        word_ready;
     logic [1:0]  prefetch;
+
+    logic        segment_issue;
+    logic        pass_clk;
+    logic        counter_clk;
+    logic        tag_clk;
+    logic        overrun_clk;
 
     // block count crossing
     sync_bit u_gray_sync0 (
@@ -382,12 +389,33 @@ module sequencer (
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    assign segment_issue = seq_issue & segment_end;
+
+    // window constants, loaded once a pass
+    clock_gate u_pass_gate (
+        .clk         (core_clk),
+        .enable      (seq_pass_load),
+        .test_enable (test_mode),
+        .gated_clk   (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+        signal    <= preload_signal;
+        epochs    <= preload_epochs;
+        intervals <= preload_intervals;
+        symbols   <= preload_symbols;
+    end
+
+    // window counters, loaded at a pass and stepped at a segment end
+    clock_gate u_counter_gate (
+        .clk         (core_clk),
+        .enable      (seq_pass_load | segment_issue),
+        .test_enable (test_mode),
+        .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
         if (seq_pass_load) begin
-            signal    <= preload_signal;
-            epochs    <= preload_epochs;
-            intervals <= preload_intervals;
-            symbols   <= preload_symbols;
             wipe      <= preload_wipe;
             epoch     <= preload_epoch;
             interval  <= preload_interval;
@@ -395,7 +423,7 @@ module sequencer (
             parity    <= preload_dump_parity;
             first     <= preload_dump_first;
             discard   <= preload_dump_discard;
-        end else if (seq_issue & segment_end) begin
+        end else begin
             wipe     <= wipe_next;
             epoch    <= epoch_next;
             interval <= interval_next;
@@ -431,7 +459,14 @@ module sequencer (
         end
     end
 
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
+    clock_gate u_tag_gate (
+        .clk         (core_clk),
+        .enable      (segment_issue),
+        .test_enable (test_mode),
+        .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             dump_window  <= 4'd0;
             dump_parity  <= 1'b0;
@@ -444,7 +479,7 @@ module sequencer (
             close_sign   <= 1'b0;
             close_block  <= 8'd0;
             close_dwell  <= 8'd0;
-        end else if (seq_issue & segment_end) begin
+        end else begin
             dump_window  <= active_window;
             dump_parity  <= parity;
             dump_first   <= first;
@@ -494,16 +529,27 @@ module sequencer (
     // status
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            status_overruns    <= 16'd0;
             status_busy_cycles <= 32'd0;
             event_overrun      <= 1'b0;
         end else begin
             event_overrun <= overrun;
-            if (overrun & (status_overruns != 16'hffff))
-                status_overruns <= status_overruns + 16'd1;
             if (in_block)
                 status_busy_cycles <= status_busy_cycles + 32'd1;
         end
+    end
+
+    clock_gate u_overrun_gate (
+        .clk         (core_clk),
+        .enable      (overrun & (status_overruns != 16'hffff)),
+        .test_enable (test_mode),
+        .gated_clk   (overrun_clk)
+    );
+
+    always_ff @(posedge overrun_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            status_overruns <= 16'd0;
+        else
+            status_overruns <= status_overruns + 16'd1;
     end
 
     assign status_last_block   = last_block;

@@ -1,6 +1,7 @@
 module sram_512x64 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        enable,
     input  logic        write,
     input  logic [8:0]  address,
@@ -11,6 +12,7 @@ module sram_512x64 (
 
     logic [63:0] macro_data;
     logic        read_pending;
+    logic        read_clk;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -40,9 +42,15 @@ module sram_512x64 (
             read_pending <= enable & ~write;
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending)
-            read_data <= macro_data;
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= macro_data;
     end
 
 endmodule

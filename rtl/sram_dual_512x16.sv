@@ -5,6 +5,7 @@ module sram_dual_512x16 (
     input  logic [15:0] write_data,
     input  logic        read_clk,
     input  logic        read_rst_n,
+    input  logic        test_mode,
     input  logic        read_enable,
     input  logic [8:0]  read_address,
     output logic [15:0] read_data
@@ -12,6 +13,7 @@ module sram_dual_512x16 (
 
     logic [15:0] macro_data;
     logic        read_pending;
+    logic        data_clk;
 
     RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
         .A_CLK       (write_clk),
@@ -57,9 +59,15 @@ module sram_dual_512x16 (
             read_pending <= read_enable;
     end
 
-    always_ff @(posedge read_clk) begin
-        if (read_pending)
-            read_data <= macro_data;
+    clock_gate u_read_gate (
+        .clk         (read_clk),
+        .enable      (read_pending),
+        .test_enable (test_mode),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        read_data <= macro_data;
     end
 
 endmodule

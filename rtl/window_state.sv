@@ -99,6 +99,7 @@ module window_state (
     logic             desc_to_preload;
     logic             desc_to_request;
     logic             prime_apply;
+    logic             preload_clk;
 
     assign {preload_phase, preload_frequency, preload_rate, preload_code_phase, preload_code_rate, preload_slot,
             preload_signal, preload_epochs, preload_intervals, preload_symbols, preload_wipe, preload_epoch,
@@ -171,15 +172,23 @@ module window_state (
     assign prime_apply     = preload_valid & ~preload_primed & prime_valid
                            & (prime_slot == preload_slot) & (prime_chip == preload_code_phase[35:24]);
 
-    // the finished window's state waits one cycle in the preload register for its write-back
-    always_ff @(posedge core_clk) begin
+    // the finished window's state waits one cycle in the preload register for its write-back, and priming
+    // loads only bits 73:0 and is rare, so it shares the gate and the other bits hold
+    clock_gate u_preload_gate (
+        .clk         (core_clk),
+        .enable      (pass_end | preload_request | desc_to_preload | prime_apply),
+        .test_enable (test_mode),
+        .gated_clk   (preload_clk)
+    );
+
+    always_ff @(posedge preload_clk) begin
         if (pass_end)
             preload <= final_record;
         else if (preload_request)
             preload <= request_record;
         else if (desc_to_preload)
             preload <= desc_record;
-        else if (prime_apply)
+        else
             preload[73:0] <= {prime_span, prime_staging, 1'b1};
     end
 

@@ -1,8 +1,7 @@
 source flow/settings.tcl
 
 # targets
-set target_utilization 0.52
-set target_aspect 4.0
+set target_die {3832.0 958.0}
 set target_channel 60.0
 set target_stretch 500.0
 set target_stretch_limit 0.60
@@ -61,11 +60,10 @@ foreach inst $macros {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 set start [expr {$property eq "NULL" ? -1.0 : ([$property getValue] + $macro_area) / $core_area}]
-verdict utilization [expr {abs($start - $target_utilization) <= 0.005 && $utilization == $target_utilization}] \
-  [format "start %.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
-set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict aspect [expr {abs($aspect - $target_aspect) <= 0.01 && $aspect_ratio == $target_aspect}] \
-  [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+puts [format "utilization at the start: %.2f%%, reported, not judged" [expr {100 * $start}]]
+verdict outline [expr {abs([um [$die dx]] - [lindex $target_die 0]) < 1e-6 && abs([um [$die dy]] - [lindex $target_die 1]) < 1e-6
+                       && $die_size eq $target_die}] \
+  [format "die %.2f x %.2f um against %.2f x %.2f um" [um [$die dx]] [um [$die dy]] {*}$target_die]
 
 # macro strips and orientation
 dict for {side entry} $target_strips {

@@ -4,7 +4,7 @@ CLOCK_DB ?= $(FLOW_BUILD)/cts.odb
 PORT_DB ?= $(FLOW_BUILD)/place.odb
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: xcheck xcheck-bad clock-check clock-check-bad port-check port-check-bad
+.PHONY: xcheck xcheck-bad clock-check clock-check-bad clock-check-late port-check port-check-bad
 
 xcheck:
 	tests/xcheck/xcheck.sh rtl $(CHECKS_BUILD)/xcheck
@@ -26,6 +26,13 @@ clock-check: $(CLOCK_DB)
 	  CHECK_DB=$(CLOCK_DB) CHECK_CLOCK_PORT=$$port $(CHECK_OPENROAD) tests/clock/clock_check.tcl 2>&1 \
 	    | tee $(CHECKS_BUILD)/clock_check_$$port.log || status=1; \
 	done; exit $$status
+
+# a core clock that arrives 0.1 ns late at the port must fail the insertion window
+clock-check-late: $(CLOCK_DB)
+	mkdir -p $(CHECKS_BUILD)
+	! CHECK_DB=$(CLOCK_DB) CHECK_SDC=tests/cases/clock_late_source.sdc $(CHECK_OPENROAD) tests/clock/clock_check.tcl \
+	  > $(CHECKS_BUILD)/clock_check_late.log 2>&1
+	grep -E '^FAIL insertion delay' $(CHECKS_BUILD)/clock_check_late.log
 
 # no tree of this size meets a skew limit of 1 ps
 clock-check-bad: $(CLOCK_DB)

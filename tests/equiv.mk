@@ -63,3 +63,23 @@ pick-proof-bad:
 	if sh tests/formal/peak_search_equiv.sh tests/cases/peak_search_window_unreset.patch $(CI_BUILD)/formal/window_unreset \
 	  > $(CI_BUILD)/formal/window_unreset.log; then exit 1; fi
 	tail -1 $(CI_BUILD)/formal/window_unreset.log | grep -qx 'EQUIV FAIL'
+
+# the gated RTL against the RTL of release 1.0.1, with every clock gate taken as a load enable, in at most
+# GATING_LIMIT seconds
+GATING_LIMIT ?= 300
+GATING_RUN := python3 tests/equiv/gating_equiv.py --limit $(GATING_LIMIT)
+
+.PHONY: gating-equiv gating-equiv-bad
+gating-equiv:
+	mkdir -p $(CI_BUILD)/gating
+	$(GATING_RUN) --out $(CI_BUILD)/gating/gated | tee $(CI_BUILD)/gating/gated.log
+	tail -1 $(CI_BUILD)/gating/gated.log | grep -qx 'GATING EQUIV PASS'
+
+# the divider's quotient behind a gate that leaves out its clear, and only the quotient may differ
+gating-equiv-bad:
+	mkdir -p $(CI_BUILD)/gating
+	if $(GATING_RUN) --patch tests/cases/gating_quotient_clear_ungated.patch --out $(CI_BUILD)/gating/bad \
+	  > $(CI_BUILD)/gating/bad.log; then exit 1; fi
+	tail -1 $(CI_BUILD)/gating/bad.log | grep -qx 'GATING EQUIV FAIL'
+	grep -q '^different u_peak_search\.quotient\[' $(CI_BUILD)/gating/bad.log
+	! grep '^different' $(CI_BUILD)/gating/bad.log | grep -v '^different u_peak_search\.quotient\['

@@ -6,8 +6,8 @@ proc setting {name default} {
 }
 
 set clock_port [setting CHECK_CLOCK_PORT core_clk]
-set insertion_low [setting CHECK_INSERTION_LOW 2.55]
-set insertion_high [setting CHECK_INSERTION_HIGH 2.85]
+set insertion_low [setting CHECK_INSERTION_LOW 2.65]
+set insertion_high [setting CHECK_INSERTION_HIGH 2.75]
 set skew_limit [setting CHECK_SKEW_LIMIT 0.6]
 
 # slow corner alone
@@ -29,7 +29,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
 } else {
   # the clock stage's own estimate, on the clock wire values that the tree was built with
-  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance [expr {$clock_wire_capacitance * $clock_slow_capacitance_scale}]
   estimate_parasitics -placement
 }
 
