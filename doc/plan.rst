@@ -294,19 +294,29 @@ shift (all)      40 ns      1.2 ns     40%: 16.00 ns              24.00 - 1.20 =
 
 Hold uncertainty is 0.05 ns everywhere, and every path carries 5% on-chip variation, early and late, on
 cells and nets. Budgets count from the mean arrival of the clock at the block's registers, because the
-neighbours' port registers are balanced to the core insertion delay of 2.7 ns. The core tree is built to
-2.7 ns of insertion, within 2.55 to 2.85 ns at the slow corner, with at most 0.6 ns of skew over every
-core sink, SRAM clock pins included. The core SRAM clock pins are not part of the register tree. Each
-column of SRAMs has its own branch from the end of the trunk, delayed at each clock pin to 0.1 ns ahead of
-the registers' mean arrival, and the read paths out of the SRAMs use that 0.1 ns. The sample and fabric
-trees are delayed at their pins to the same insertion and held to the same limits. The trees are built and
-padded on clock wires of 0.65 mohm/um and 0.145 fF/um: on the closure run's core tree these read a mean
-insertion of 2.618 ns against 2.614 ns extracted, where the platform's clock values (2.49 mohm/um) read
-2.823 ns, so a tree padded to 2.7 ns on the older values came out 0.2 ns short once routed. The core
-tree's pad stands at the trunk's start and goes in after the memory branches, so that it delays the
-registers and the memories alike; a pad that would take the mean further from 2.7 ns than it was is left
-out. Their budgets also count from their own mean arrival, and the front end's and
-the fabric's registers are balanced to 2.7 ns like the rest of the chip, so a short tree in this block
+neighbours' port registers are balanced to the core insertion delay of 2.7 ns. Each tree's mean arrival
+at the slow corner, with the wires' capacitance 12% above nominal as sign-off extracts it, lies within
+2.65 to 2.75 ns, with at most 0.6 ns of skew over every core sink, SRAM clock pins included. The core SRAM
+clock pins are not part of the register tree. Each column of SRAMs has its own branch from the end of the
+trunk, delayed at each clock pin to 0.1 ns ahead of the registers' mean arrival, and the read paths out
+of the SRAMs use that 0.1 ns. The sample and fabric trees are delayed at their pins to the same insertion
+and held to the same limits.
+
+Every clock net, gate outputs included, drives at most eight loads, the kit's fanout limit. Each leaf
+buffer, which drives only registers, SRAM pins or clock gates, stands on the smallest cell that keeps the
+slew at its loads within 0.2 ns at the slow corner: ``sg13g2_buf_2`` for a compact leaf and ``buf_4`` for
+a spread one. The levels above the leaves keep ``buf_8``, since with ``buf_2`` throughout the core tree's
+mean arrival rose to 3.85 ns, beyond what a pad can take back. The trunk runs from the pin into the band
+in stages 300 um apart. The trees are built, sized and padded on clock wires of 0.65 mohm/um and
+0.145 fF/um times 1.12, the slow corner's capacitance as sign-off extracts it. On the closure run's core
+tree the nominal values read a mean insertion of 2.618 ns against 2.614 ns extracted, and a tree padded
+on them came out 0.075 ns late at sign-off's slow corner. The core tree's pad stands at the trunk's start
+and goes in after the memory branches, so that it delays the registers and the memories alike. A pad
+that would take the mean further from 2.7 ns than it was is left out, and the last pad takes the buffer
+size (``buf_4``, ``buf_2`` or ``buf_1``) that brings the mean nearest 2.7 ns.
+
+The sample and fabric budgets also count from their own mean arrival, and the front end's and the
+fabric's registers are balanced to 2.7 ns like the rest of the chip, so a short tree in this block
 would launch ``ahb_hrdata`` and ``ahb_hreadyout`` about 1.4 ns before the fabric captures the previous
 values, which no block-level check sees.
 

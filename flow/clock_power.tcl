@@ -25,7 +25,7 @@ report_power -digits 3
 # tree cells by master, found from each clock port through buffers, delay cells and clock gates
 set counts [dict create]
 foreach port {core_clk sample_clk fabric_clk} {
-  set pending [list [get_nets -of_objects [get_ports $port]]]
+  set pending [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]]
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]

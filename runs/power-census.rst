@@ -246,7 +246,114 @@ cycles. Among the free-running registers, the combiner (878, 4.364 mW) and the c
 Register groups with a shared load enable
 -----------------------------------------
 
-.. register groups with a shared load enable, from the enable census
+Every group of eight or more register bits that shares one load enable, from ``flow/enable_census.py``
+on the RTL of commit 0ab1058. The script elaborates the RTL in Yosys, groups the registers by their
+enable, simulates the locked testbench's ``workload`` run in Verilator (592,016 core, 41,231 sample and
+251,903 fabric cycles, the window of sign-off's power figure) and counts the cycles in which each enable
+is high at its clock's edge. For a group behind a gate the gate's enable is counted. A row with copies
+above one stands for the instances of a generate loop. The flop power is the registers' internal power
+in sign-off's ``power/instances.tsv``. The script measures neither data toggles nor the registers that
+synthesis merges or adds.
+
+==================  =======================================================  =====  ======  ==========  ========  ===============  ===============  =========================================
+Unit                Registers                                                Width  Copies  Domain      Gate now  Enable high (%)  Flop power (mW)  Release 1.1
+==================  =======================================================  =====  ======  ==========  ========  ===============  ===============  =========================================
+u_ahb_regs          access_address                                           12     1       fabric_clk  no        10.50            0.025            kept, under 16 bits
+u_ahb_regs          access_write_data                                        32     1       fabric_clk  no        10.50            0.056            gated
+u_ahb_regs          ahb_hrdata                                               32     1       fabric_clk  no        9.94             0.066            gated
+u_aiding_port       desc_code_phase, desc_code_rate                          58     1       core_clk    no        0.00             0.285            gated
+u_aiding_port       desc_epochs, desc_intervals, desc_signal, ...            60     1       core_clk    no        0.00             0.301            gated
+u_aiding_port       desc_frequency                                           48     1       core_clk    no        0.00             0.237            gated
+u_aiding_port       desc_phase, desc_rate                                    48     1       core_clk    no        0.00             0.238            gated
+u_aiding_port       status_aid_late                                          16     1       core_clk    no        0.00             0.081            gated
+u_aiding_port       status_aid_malformed                                     16     1       core_clk    no        0.00             0.081            gated
+u_bank_accumulator  bank_flag                                                12     1       core_clk    no        0.07             0.060            kept, under 16 bits
+u_bank_accumulator  bank_read_data                                           32     1       core_clk    no        0.05             0.159            gated
+u_bank_accumulator  entry_window, entry_sign, entry_saturated, ...           31     1       core_clk    no        0.00             0.155            gated
+u_bank_accumulator  request_parity, request_address                          10     1       core_clk    no        0.05             0.049            kept, under 16 bits
+u_bank_accumulator  tag_window, tag_sign, tag_parity, ...                    31     1       core_clk    no        0.07             0.143            gated
+u_bank_accumulator  word_q, word_index, word_i                               37     1       core_clk    no        1.67             0.150            gated
+u_bank_accumulator  write_word                                               32     1       core_clk    no        1.67             0.129            gated
+u_bank_ram0         read_data                                                32     1       core_clk    no        1.61             0.128            gated
+u_bank_ram1         read_data                                                32     1       core_clk    no        0.02             0.164            gated
+u_carrier_nco       corr_wi, corr_wq                                         10     1       core_clk    no        72.65            0.061            kept, under 16 bits
+u_carrier_nco       frequency, phase                                         80     1       core_clk    no        72.65            0.371            kept, enable high half the cycles or more
+u_carrier_nco       rate                                                     16     1       core_clk    no        0.07             0.072            gated
+u_code_access       access_read_data                                         32     1       fabric_clk  no        10.50            0.066            gated
+u_code_access       cfg_bin_step, cfg_power_shift                            13     1       core_clk    no        5.61             0.065            kept, under 16 bits
+u_code_access       host_upper, host_row, capture_address, ...               45     1       core_clk    no        4.47             0.191            gated
+u_code_access       response                                                 32     1       core_clk    no        4.23             0.153            gated
+u_code_ram0         read_data                                                64     1       core_clk    no        0.10             0.247            gated
+u_code_ram1         read_data                                                64     1       core_clk    no        0.05             0.247            gated
+u_combiner          bank_q, bank_i                                           32     1       core_clk    no        0.05             0.158            gated
+u_combiner          bank_read_address, bank_read_parity                      10     1       core_clk    no        0.05             0.049            kept, under 16 bits
+u_combiner          block, done, dwell, ...                                  33     1       core_clk    no        0.00             0.164            gated
+u_combiner          coherent_clamp_i, coherent_clamp_q, coherent_raw_i, ...  68     1       core_clk    no        0.19             0.333            gated
+u_combiner          dwell_block, dwell_count, dwell_saturated, ...           21     1       core_clk    no        0.00             0.105            gated
+u_combiner          dwell_flag                                               12     1       core_clk    no        0.00             0.060            kept, under 16 bits
+u_combiner          magnitude                                                44     1       core_clk    no        0.19             0.220            gated
+u_combiner          power_hold_1                                             20     1       core_clk    no        0.19             0.101            gated
+u_combiner          power_hold_2, square_i                                   64     1       core_clk    no        0.19             0.322            gated
+u_combiner          power_new                                                20     1       core_clk    no        0.19             0.100            gated
+u_combiner          scan_power                                               20     1       core_clk    no        0.19             0.100            gated
+u_combiner          slot_address, slot_ram                                   11     1       core_clk    no        0.19             0.053            kept, under 16 bits
+u_combiner          word_next                                                32     1       core_clk    no        0.09             0.158            gated
+u_correlator        chain_in_i, chain_in_q                                   32     2       core_clk    yes       1.88             0.012            gated before
+u_correlator        accumulator_q, accumulator_i                             32     24      core_clk    no        72.65            3.687            kept, enable high half the cycles or more
+u_correlator        shadow_i, shadow_q                                       32     23      core_clk    yes       1.88             0.216            gated before
+u_correlator        shadow_q, shadow_i                                       32     1       core_clk    yes       99.93            0.012            gated before
+u_peak_search       arrival_tap, received                                    13     1       core_clk    no        0.20             0.065            kept, under 16 bits
+u_peak_search       beat_data                                                64     1       core_clk    no        0.02             0.220            gated
+u_peak_search       divisor, quotient                                        36     1       core_clk    no        0.15             0.180            gated
+u_peak_search       entry_bin, entry_left, entry_power, ...                  67     8       core_clk    yes       0.01-0.05        0.002            gated before
+u_peak_search       entry_offset                                             64     1       core_clk    no        0.02             0.312            gated
+u_peak_search       entry_valid                                              8      1       core_clk    no        0.20             0.038            kept, under 16 bits
+u_peak_search       granted, scan_tap                                        13     1       core_clk    no        0.20             0.065            kept, under 16 bits
+u_peak_search       header_block, header_dwell, header_saturated             17     1       core_clk    no        0.00             0.085            gated
+u_peak_search       history_far, history_near                                40     1       core_clk    no        0.19             0.200            gated
+u_peak_search       pending_block, pending_dwell, pending_saturated          17     12      core_clk    yes       0.00             0.000            gated before
+u_peak_search       picked_left, picked_power, picked_right, ...             65     1       core_clk    no        0.02             0.321            gated
+u_peak_search       remainder                                                26     1       core_clk    no        0.05             0.129            gated
+u_peak_search       rpt_dropped                                              16     1       core_clk    no        0.00             0.081            gated
+u_record_ram0       read_data                                                64     1       core_clk    no        0.13             0.322            gated
+u_record_ram1       read_data                                                64     1       core_clk    no        0.13             0.324            gated
+u_record_ram2       read_data                                                64     1       core_clk    no        0.13             0.324            gated
+u_replica_gen       chip_cross, code_next, code_quarter, ...                 46     1       core_clk    no        72.65            0.200            kept, enable high half the cycles or more
+u_replica_gen       code_rate, slot                                          26     1       core_clk    no        0.07             0.106            gated
+u_replica_gen       corr_replica                                             24     1       core_clk    no        72.65            0.116            kept, enable high half the cycles or more
+u_replica_gen       host_read_data                                           32     1       core_clk    no        0.00             0.162            gated
+u_replica_gen       prime_chip, row_b, prime_slot                            16     1       core_clk    no        0.00             0.076            gated
+u_replica_gen       prime_span                                               9      1       core_clk    no        0.00             0.033            kept, under 16 bits
+u_replica_gen       span                                                     9      1       core_clk    no        9.15             0.029            kept, under 16 bits
+u_replica_gen       staging                                                  64     1       core_clk    no        0.21             0.246            gated
+u_replica_gen       tail_a                                                   8      1       core_clk    no        0.00             0.029            kept, under 16 bits
+u_report_port       rpt_data                                                 64     1       core_clk    no        0.02             0.220            kept, stream port skid or synchroniser
+u_report_port       skid_data                                                64     1       core_clk    no        0.00             0.228            kept, stream port skid or synchroniser
+u_sample_ram        read_data                                                16     1       core_clk    no        18.17            0.074            gated
+u_sample_writer     sample_write_data                                        16     1       sample_clk  no        22.35            0.005            gated
+u_sample_writer     word                                                     8      1       sample_clk  no        22.35            0.002            kept, under 16 bits
+u_sequencer         block_half, block_number                                 9      1       core_clk    no        0.01             0.038            kept, under 16 bits
+u_sequencer         block_seen, last_block, pending_half                     10     1       core_clk    no        0.01             0.042            kept, under 16 bits
+u_sequencer         close_block, close_done, close_dwell, ...                32     1       core_clk    no        0.07             0.152            gated
+u_sequencer         discard, dwell, epoch, ...                               24     1       core_clk    no        0.08             0.121            gated
+u_sequencer         epochs, intervals, signal, ...                           39     1       core_clk    no        0.07             0.183            gated
+u_sequencer         head_sample, current_word                                16     1       core_clk    no        72.65            0.092            kept, enable high half the cycles or more
+u_sequencer         position                                                 10     1       core_clk    no        72.65            0.050            kept, under 16 bits
+u_sequencer         sample_read_address                                      9      1       core_clk    no        18.17            0.038            kept, under 16 bits
+u_sequencer         status_busy_cycles                                       32     1       core_clk    no        72.69            0.149            kept, enable high half the cycles or more
+u_sequencer         status_overruns                                          16     1       core_clk    no        0.00             0.081            gated
+u_window_state      preload                                                  73     1       core_clk    no        0.14             0.273            gated
+u_window_state      preload                                                  226    1       core_clk    no        0.14             0.963            gated
+u_window_state      records                                                  300    12      core_clk    yes       0.01             0.056            gated before
+==================  =======================================================  =====  ======  ==========  ========  ===============  ===============  =========================================
+
+The rule of release 1.1 gates a group of 16 bits or more, not yet gated, whose enable is high in less
+than half of the cycles, and leaves out synchroniser stages and the report port's skid registers, which
+take ``rpt_ready`` from the pin. 54 groups of 2,244 flops qualify, and in release 1.0.1 their flops drew
+10.05 mW of internal power. The largest free-running group, the correlator's 768 accumulator bits
+(3.69 mW), stays free-running, because its enable is high in 72.65% of the cycles. So do the carrier
+phase and frequency, the code phase, the replica and the busy counter, whose enables follow the same
+sample issue.
 
 Not checked
 -----------
