@@ -1,4 +1,5 @@
-// the kit's clock gate as the proof reads it: a latch open while CLK is low
+// the kit's clock gate, a latch open while CLK is low; the pick proof reads it only so that clock_gate
+// elaborates, and takes clock_gate itself as a black box
 module sg13g2_slgcp_1 (
     output wire GCLK,
     input  wire CLK,
