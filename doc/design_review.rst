@@ -82,6 +82,30 @@ R5    medium    The memory table gives the record as 20, 20 and 24       The rec
                 offset.                                                  the peak search and the model.
 ====  ========  =======================================================  ============================================  ==============================
 
+Release 1.1: power recovery
+---------------------------
+
+The plan for the power recovery of release 1.1 was reviewed in the same way before work on it began,
+against the kit's Liberty. Both findings below hold, and the plan carries each fix.
+
+====  ========  =======================================================  ============================================  ==============================
+ID    Severity  Failing case                                             Fix, or reason for none                       Covered by
+====  ========  =======================================================  ============================================  ==============================
+P1    high      Leaves of 20 to 30 registers on ``buf_2`` or ``buf_4``   Every clock net keeps at most eight loads.    Sign-off's electrical check
+                break the kit's fanout limit of eight, which sign-off    The saving comes from the leaf cell's size:   (fanout, slew, capacitance)
+                checks on clock nets too: 9,449 sinks in leaves of 25    each leaf stands on the smallest buffer that  on the clock nets, and the
+                give about 378 violations, and a ``buf_4`` driving 25    holds 0.2 ns of slew at the slow corner.      tree tables of the power
+                clock pins keeps its 0.2 ns slew over only about                                                       census and of run record
+                200 um of leaf wire.                                                                                   "Release run 1.1"
+P2    high      One clock gate per group of 16 bits or more cannot       A gate drives at most eight loads: its        Sign-off's electrical check on
+                drive its group: ``sg13g2_slgcp_1`` has one size, a      flip-flops for a group of eight or fewer,     every gate's output net and
+                fanout limit of eight and about 29 fF for 0.2 ns of      else the buffers of its own sub-tree, which   its clock-gating checks on
+                slew, so a 32-bit register puts fanout 32 on it and a    the clock stage builds below it. Each         every gate enable, in the
+                300-bit one 0.8 pF. Buffers must then stand below the    enable is timed at the gate's real arrival.   release 1.1 run
+                gate, about 1 ns for 300 flip-flops, and the enable
+                loses that time.
+====  ========  =======================================================  ============================================  ==============================
+
 Decisions in the specification
 ------------------------------
 

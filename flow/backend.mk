@@ -38,10 +38,12 @@ $(B)/eco.odb: $(B)/eco.stamp | $(B)/route.odb
 	  EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/extract_eco_$$round.log; \
 	done
 
-$(B)/final.stamp: $(B)/eco.stamp flow/finish.tcl FORCE
+# clock leaves that routing left over the slew target are sized up on the routed database before finishing
+$(B)/final.stamp: $(B)/eco.stamp flow/clock_slew_eco.tcl flow/finish.tcl FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp | $(B)/eco.odb
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log
+	$(OPENROAD) flow/clock_slew_eco.tcl 2>&1 | tee $(B)/clock_slew.log
+	FINISH_FROM=slew $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log
 
 $(B)/gds.stamp: $(B)/final.stamp flow/stream.py FORCE
 	$(stamp)

@@ -3,7 +3,8 @@ source flow/setup.tcl
 # mended in a session of its own, since with test_mode free it reaches every domain's resets as data
 set ::env(FLOW_SDC) $backend_sdc
 set ::clock_tree_built 1
-load_stage eco
+# the base finishes from its clock slew step, the report-pin ECO from its own ECO
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
 
 # fill went in before detailed routing, so this stage only checks and writes
 global_connect

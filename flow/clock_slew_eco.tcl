@@ -1,0 +1,118 @@
+source flow/setup.tcl
+# clock leaves that the routed wires left slower than the slew target are sized up on the routed database,
+# since the clock stage sized them on placement estimates and a few spread leaves came out over the target
+set ::env(FLOW_SDC) $backend_sdc
+set ::clock_tree_built 1
+load_stage eco
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+read_spef $build/eco.spef
+
+# the flow's extraction has the nominal capacitance, and sign-off's slow corner 12% more, so the target is
+# scaled down by that share of a leaf's slew
+set slew_limit [expr {$clock_slew_target / $clock_slow_capacitance_scale}]
+
+# leaves: buffers whose clock net reaches only sinks
+proc clock_leaves {} {
+  set leaves {}
+  foreach port {core_clk sample_clk fabric_clk} {
+    set pending [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      set leaf 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
+          lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          set leaf 0
+        }
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$leaf && [llength $driver]} {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property [get_lib_cells -of_objects $cell] name] in $::clock_buffer_sizes} { lappend leaves $cell }
+      }
+    }
+  }
+  return $leaves
+}
+proc worst_load_slew {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set resize [dict create]
+foreach cell [clock_leaves] {
+  set slew [worst_load_slew $cell]
+  if {$slew <= $slew_limit} continue
+  set size [lsearch $clock_buffer_sizes [get_property [get_lib_cells -of_objects $cell] name]]
+  if {$size >= [llength $clock_buffer_sizes] - 1} {
+    puts [format "clock slew: %s at %.3f ns is already the largest size" [get_full_name $cell] $slew]
+    continue
+  }
+  dict set resize [get_full_name $cell] [lindex $clock_buffer_sizes [expr {$size + 1}]]
+  puts [format "clock slew: %s %.3f ns, %s to %s" [get_full_name $cell] $slew \
+    [lindex $clock_buffer_sizes $size] [lindex $clock_buffer_sizes [expr {$size + 1}]]]
+}
+puts "clock slew: [dict size $resize] leaves over [format %.3f $slew_limit] ns at the slow corner"
+if {![dict size $resize]} {
+  write_db $build/slew.odb
+  exit
+}
+
+# resize with every other cell held in place
+remove_fillers
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resize [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+dict for {name master} $resize {
+  replace_cell [get_cells $name] $master
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# wires of every net on a resized or moved cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $resize [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "clock slew: [dict size $resize] leaves resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build/slew_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  repair_antennas $antenna_diode -iterations 1
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $build/slew_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { error "unrouted nets remain" }
+write_db $build/slew.odb
