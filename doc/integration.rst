@@ -71,30 +71,28 @@ Pin               Edge   Layer   Centre (um)
 Clocks and resets
 -----------------
 
-Each clock has its own tree in the block. The trees were built to a mean insertion of 2.7 ns from the
-clock pin to the sinks at the slow corner with nominal wires, within 2.55 to 2.85 ns and with at most
-0.6 ns of skew, and the SRAM clock pins count among the core clock's sinks. Sign-off reads the slow corner
-with the wires' capacitance 12% above nominal, where the mean arrival is 0.05 to 0.1 ns later, and the
-port budgets count from the arrival at that corner. The table gives that arrival for each clock and
-corner. It is the arrival at the register that sign-off takes as the reference for the clock, which lies
-within 1 ps of the mean over the clock's registers and within 5 ps of the mean over every sink with the
-SRAM clock pins and clock gates included. The top level must bring each clock to the block's pin so that
-the neighbour's port registers are clocked this long after the pin, at each corner, and both ends of every
-port path are then clocked together.
+Each clock has its own tree in the block. The trees were built and padded to a mean insertion of 2.7 ns
+from the clock pin to the sinks at the slow corner, with the wires' capacitance 12% above nominal as
+sign-off reads that corner, and with at most 0.6 ns of skew. The SRAM clock pins count among the core
+clock's sinks. The port budgets count from the arrival at each corner. The table gives that arrival for
+each clock and corner. It is the arrival at the register that sign-off takes as the reference for the
+clock, which lies within 1 ps of the mean over the clock's registers. The top level must bring each clock
+to the block's pin so that the neighbour's port registers are clocked this long after the pin, at each
+corner, and both ends of every port path are then clocked together.
 
 ==============  =========  ======================  ==========  ==========  ==========  ===============
 Clock           Frequency  Neighbour               Slow (ns)   Typ (ns)    Fast (ns)   Skew, slow (ns)
 ==============  =========  ======================  ==========  ==========  ==========  ===============
-``core_clk``    117.5 MHz  measurement engine      2.775       1.721       1.129       0.461
-``sample_clk``  8.184 MHz  front end               2.822       1.737       1.132       0.025
-``fabric_clk``  50 MHz     AHB-Lite fabric         2.787       1.739       1.168       0.034
+``core_clk``    117.5 MHz  measurement engine      2.674       1.655       1.085       0.530
+``sample_clk``  8.184 MHz  front end               2.742       1.680       1.098       0.094
+``fabric_clk``  50 MHz     AHB-Lite fabric         2.778       1.730       1.162       0.076
 ==============  =========  ======================  ==========  ==========  ==========  ===============
 
-The arrivals are sign-off's figures for the base in the release 1.0.1 run (run record "Release run
-1.0.1"), and the skews are the clock check's on the same database and parasitics. The ECO leaves the
-trees unchanged, and its figures equal the base's to within 0.1 ps. At the slow corner the core
-clock's arrival lies 0.075 ns above the 2.7 ns to which the tree was built, because the tree was built
-against nominal wires. The three clocks are mutually asynchronous.
+The arrivals are sign-off's figures for the base in the release 1.1 build (run record "Release run 1.1"),
+and the skews are the clock check's on the same database and parasitics. The ECO leaves the trees unchanged, and its
+figures equal the base's to within 0.1 ps. The fabric clock's
+arrival lies 0.028 ns above the 2.75 ns to which the trees are held, because routing added 0.05 ns to the
+tree padded at the clock stage. The three clocks are mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
 released through a synchroniser in every domain that it resets. The block bounds its own paths from
@@ -156,13 +154,13 @@ own drop share the 3%.
 ======  =====  ===================  =====================
 Rail    Limit  Block's measured     Left to the top level
 ======  =====  ===================  =====================
-VDD     3%     0.048%               2.952%
-VSS     3%     0.088%               2.912%
+VDD     3%     0.055%               2.945%
+VSS     3%     0.127%               2.873%
 ======  =====  ===================  =====================
 
-The block's figures come from the sign-off of the base in the release 1.0.1 run (run record "Release run
-1.0.1"), which also gives 40.08 mW for the workload at the typical corner. The ECO's sign-off in that run
-reads the same drop and 40.09 mW.
+The block's figures come from the sign-off of the base in the release 1.1 build (run record "Release run
+1.1"), which also gives 23.21 mW for the workload at the typical corner. The ECO's sign-off in that build reads the same
+drop and 23.22 mW.
 
 Scan and test
 -------------

@@ -1,19 +1,16 @@
 Runs
 ====
 
-RTL freeze is declared at commit a6da388. Every run from the full sign-off on uses that RTL, and a later
-change to it needs a reason from a report, a review or a failing test.
+Release 1.1 (release-1.1.rst) cuts the power in the workload from 40.08 mW to 23.21 mW. Its RTL adds
+clock gates to the register groups that the power census of release 1.0.1 (power-census.rst) found
+mostly idle, and is proved equal to release 1.0.1's RTL. The release 1.0 RTL freeze (a6da388) held up to
+release 1.0.1, which commit 0ab1058 builds. Release 1.1's figures come from one build in which
+``make -j3 signoff`` ran twice, before and after the clock slew step was added.
 
-**Release 1.0.1** is the commit that records its release run (release-1.0.1.rst): one ``make -j3 signoff``
-from a clean clone of ec09728 (the files of 10c582b that the run reads) and an empty build folder, in which
-both revisions gave SIGNOFF PASS and the kit's extra DRC rules passed on both GDS files, then ``signoff
-run --release`` on both and ``make handoff``. Release 1.0 (release.rst) stays as history; its
-PASS came from a second run of the command after stale pending rows were removed.
-
-Open, none on the pending list: the core clock's slow-corner arrival of 2.775 ns, 0.075 ns above the tree's
-2.7 ns; the surviving mutant ``pick`` in peak_search, proved harmless by the project's own proof; the cell
-Liberty revision that the flow uses (0.1.4) differs from sign-off's (0.1.3); the hold ECO stops at its
-round limit.
+Open, none on the pending list: the fabric clock's slow-corner arrival of 2.778 ns, 0.028 ns above the
+2.65 to 2.75 ns window; the surviving mutant ``pick`` in peak_search, proved harmless by the project's
+own proof; the cell Liberty revision that the flow uses (0.1.4) differs from sign-off's (0.1.3); the
+hold ECO stops at its round limit.
 
 One line a run that decided something. Timing is the slow corner with 5% OCV and 3% setup uncertainty;
 hold is the fast corner. Area is the standard-cell area after repair, without the memories.
@@ -60,4 +57,11 @@ release 1.0.1, base    one make signoff from  +0.572      0          +0.062     
 release 1.0.1,         ECO with the sizing    +0.570      0          +0.062      0         0           1,120,162     release-1.0.1.rst
 report-pin ECO (same   step, GDS, full
 run)                   sign-off, PASS
+release 1.1, base      make signoff, resumed  +0.322      0          +0.046      0         0           1,058,231     release-1.1.rst
+(2415aee, 8c13c06)     after the clock slew
+                       step: GDS, full
+                       sign-off, PASS
+release 1.1, report-   ECO on the routed      +0.322      0          +0.046      0         0           1,059,025     release-1.1.rst
+pin ECO (same build)   base, GDS, full
+                       sign-off, @ECOV@
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================

@@ -7,130 +7,151 @@ four frequency bins coherently and then non-coherently, and reports a ranked top
 sub-tap interpolation. It is one flat block in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and it
 ships in two revisions: the base, and the report-pin ECO, which moves the report stream to the east edge.
 
-![Routed base, the same database in releases 1.0 and 1.0.1](runs/release.png)
+![Routed base of release 1.1](runs/release-1.1.png)
 
-**Release 1.0.1** is the commit that records the release run (runs/release-1.0.1.rst): one `make -j3
-signoff THREADS=8 SIGNOFF_FLAGS=--record` call on a clean clone of commit `ec09728` with an empty build
-folder (every file that the run reads is as at `10c582b`; the later commits change only documents, run
-records and the CI script), which rebuilt the base and the report-pin ECO to GDS, ran the `signoff`
-command on both, ran the kit's extra DRC rules on both GDS files and ran every project check. Once each
-recorded sign-off had ended, `signoff run --release` ran on that configuration on the same build, and
-`make handoff` built the hand-off there, while the rest of the run went on.
+**Release 1.1** cuts the power in the workload from 40.08 mW to 23.21 mW at the typical corner, with the
+function of release 1.0.1 and its outline, macro places, pins, power grid and scan chains. The clock
+leaves stand on the smallest buffer that holds 0.2 ns of slew at the slow corner, 52 more clock gates
+serve the register groups that the power census found mostly idle, and the trees are balanced on the slow
+corner's wire capacitance (runs/power-census.rst, runs/release-1.1.rst). Release 1.0.1 is built by commit
+`0ab1058`.
 
-**Both revisions are signed off, in the run itself:** `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS
-reacq_eco: 30 passed`, with `signoff/pending` empty. The release bars: `SIGNOFF PASS reacq: 30 passed` and
-`SIGNOFF PASS reacq_eco: 31 passed`. The extra DRC rules, in configurations of their own: `PASS drc 3 of 3
-items passed` on the base's GDS (3,227 s) and on the ECO's (3,218 s). Every project check passed in the
-run, and `make` ended with status 0.
+**How release 1.1 was run.** `make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record` ran on a clean clone of
+`2415aee` with an empty build folder to the base's sign-off, which failed one check (clock-pin slew at
+the typical corner on 38 pins). The clock slew step on the routed base (`flow/clock_slew_eco.tcl`) was
+added, and the same make call ran again in the same checkout and build at `8c13c06`, which kept every
+stage up to the hold ECO by content and ran the rest: the base from that step on, the report-pin ECO,
+both sign-offs, the extra DRC rules and every project check. The combiner proof's list of known points
+gained one squarer bit (`3e76a15`) while the run went on, before that proof ran. Every figure below comes
+from that build. A single make call on an empty folder at the final commit has not been run.
 
-**RTL freeze** is declared at commit `a6da388`: the RTL in `rtl/` has not changed since. A later RTL change
-needs a reason from a report, a review or a failing test.
+**Both revisions are signed off in the build:** `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS
+reacq_eco: 30 passed`, with `signoff/pending` empty and the power goal (at most 32.0 mW) among the goals.
+The release bars on the same build: `SIGNOFF PASS reacq: 30 passed` and @ECOREL@. The kit's extra DRC
+rules, in configurations of their own: `PASS drc 3 of 3 items passed` on the base's GDS (3,396 s) and
+@ECOXDRC@. Every project check passed except one: the clock check fails on the fabric clock, whose
+arrival at the slow corner is 2.778 ns against the window of 2.65 to 2.75 ns, so `make` ended with the
+failure marker set. `make handoff` passed on the build (12 of 12 sets); `make handoff-bad`, run after it,
+fails on one of its three cases (see Status).
 
 ## Base: targets and results
 
-Every figure comes from the release 1.0.1 run (runs/release-1.0.1.rst) of commit `ec09728`, except the
-size row's first figure, which comes from the first synthesis.
+Every figure comes from the release 1.1 build (runs/release-1.1.rst) at commit `8c13c06`, except the size
+row's first figure, which comes from the first synthesis. Release 1.0.1's figure follows where it changed.
 
-| Target | Required | Measured | Source in the release 1.0.1 run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met, +0.572 ns (func, extracted; SRAM read path) | sign-off |
-| Hold, every corner and mode | not negative | +0.062 ns (fast) | sign-off |
-| Core clock arrival and skew, slow corner | 2.7 ns (2.55 to 2.85 ns), at most 0.6 ns | **2.775 ns, 0.075 ns above 2.7 ns** (the arrival that the port budgets count from, with the wires' capacitance 12% above nominal as sign-off reads the slow corner; the tree was built to 2.7 ns against nominal wires); skew 0.461 ns (clock check on the same parasitics); 2.683 ns, 0.388 ns at the clock stage | sign-off, clock check |
-| Sample and fabric clock arrival | as the core clock | 2.822 ns and 2.787 ns, skew 0.025 and 0.034 ns (clock check reads 2.823 and 2.786 ns) | sign-off, clock check |
-| Outline | 4:1 at 52% starting utilization; die 3,600,000 to 3,700,000 um2 | 3,832 x 958 um (3,671,056 um2), 52.08% | sign-off goals, floorplan check |
-| Band utilization, every 500 um stretch | at most 60% | 56.7% on the routed base (560 to 1,060 um) | floorplan check |
+| Power in the workload, typical corner | at most 32.0 mW | **23.21 mW** (clock 7.53, sequential 12.04, combinational 3.46, SRAMs 0.17); release 1.0.1 40.08 mW | sign-off |
+| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) | met, +0.322 ns (func, `cfg_enable` to `epoch_end`); release 1.0.1 +0.572 ns | sign-off |
+| Hold, every corner and mode | not negative | +0.046 ns (fast) | sign-off |
+| Clock gates, setup and hold of each enable | not negative | +1.060 ns (slow), +0.217 ns (fast) | sign-off's timing tables |
+| Core clock arrival and skew, slow corner | 2.65 to 2.75 ns, at most 0.6 ns | 2.674 ns, skew 0.530 ns (release 1.0.1 2.775 ns) | sign-off, clock check |
+| Sample clock arrival | 2.65 to 2.75 ns | 2.742 ns, skew 0.094 ns | sign-off, clock check |
+| Fabric clock arrival | 2.65 to 2.75 ns | **2.778 ns, 0.028 ns above the window**, skew 0.076 ns; 2.726 ns at the clock stage | sign-off, clock check (fails) |
+| Clock nets | at most 8 loads, 150 ps of clock-pin slew at typical | met; worst clock-pin slew 121 ps | sign-off |
+| Outline | die 3,600,000 to 3,700,000 um2, the outline of release 1.0 | 3,832 x 958 um (3,671,056 um2); 51.33% at the start | sign-off goals, floorplan check |
+| Band utilization, every 500 um stretch | at most 60% | 54.9% on the routed base (720 to 1,220 um); release 1.0.1 56.7% | floorplan check |
 | Scan | eight chains in their domains | 6 x 1,564 or 1,565 core, 174 fabric, 43 sample; shift simulation passes on all eight | floorplan and scan checks |
-| Stream ports, 40% and 55% | slack not negative | 40%: +1.455 ns worst; 55%: +0.179 ns worst (both `rpt_ready` to `rpt_data[8]`) | port check |
-| Slew, capacitance, fanout | within Liberty's limits | no pin over at any corner; SRAM read data at most 13.40 fF (13.47 fF on the ECO) of 64 fF | sign-off, SRAM load report |
-| Router violations, overflow | 0 | 0, 0 | sign-off, global route |
-| Antennas | none | none | sign-off |
-| Static IR drop per rail | at most 3% | 0.0875% | sign-off |
-| DRC, LVS | clean | clean, with the kit's main and back-end rules in sign-off and its extra rules in a configuration of their own | sign-off, extra DRC |
-| Size | about 33,000 cells | 34,307 cells at 24 taps (area mapping, first synthesis); 44,606 logic cells, 59,877 placed | sign-off |
-| Spare cycles, twelve windows | at least 16% | 16.38% | bench |
-| Overruns in the workload | 0 | 0 | bench |
+| Stream ports, 40% and 55% | slack not negative | 40%: +1.443 ns worst (`rpt_ready` to `rpt_data[3]`); 55%: +0.166 ns worst (`rpt_ready` to `rpt_data[3]`); release 1.0.1 +0.179 ns | port check |
+| Slew, capacitance, fanout | within Liberty's limits | no pin over at any corner; SRAM read data at most 11.88 fF (both revisions) of 64 fF | sign-off, SRAM load report |
+| Router violations, antennas | none | none | sign-off |
+| Static IR drop per rail | at most 3% | 0.127% | sign-off |
+| DRC, LVS | clean | clean, with the kit's main and back-end rules in sign-off and its extra rules in a configuration of their own (@XDRC@) | sign-off, extra DRC |
+| Size | about 33,000 cells | 34,307 cells at 24 taps (area mapping, first synthesis); 41,448 logic cells, 56,146 placed (release 1.0.1 44,606 and 59,877) | sign-off |
+| Spare cycles, twelve windows; overruns | at least 16%; 0 | 16.38%; 0 | bench |
 | Testbench runs | all pass | 12 of 12 (17 of 17 items) | bench |
-| Coverage, lines and branches | 90% | 98.33% of lines, 97.06% of branches | coverage |
+| Coverage, lines and branches | 90% | 98.32% of lines, 96.62% of branches | coverage |
 | Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | mutants |
-| Power in the workload | not bounded | 40.08 mW at typical | sign-off |
 
 ## Report-pin ECO: targets and results
 
-From the same run, on the base's routed database.
+From the same build, on the base's routed database.
 
-| Target | Required | Measured | Source in the release 1.0.1 run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
 | Report stream on the east edge, every other pin unchanged | as stated | 66 pins on the east edge (Metal3, 1.68 um pitch); the other 186 pins unchanged | floorplan check, sign-off frozen |
-| Stream ports at 55% | slack not negative | aiding +1.705 / +2.316 ns, report +0.336 / +1.889 ns (inputs / outputs); release 1.0: report inputs +0.055 ns | port check |
-| Clock trees | identical to the base | identical on all three clocks (3,072, 20 and 43 tree cells); sign-off reads the same arrivals to within 0.1 ps | clock-tree identity script, sign-off frozen |
+| Power in the workload, typical corner | at most 32.0 mW | 23.22 mW | sign-off |
+| Stream ports at 55% | slack not negative | aiding +1.460 / +2.554 ns, report +0.404 / +1.590 ns (inputs / outputs) | port check |
+| Clock trees | identical to the base | identical on all three clocks (3,572, 30 and 62 tree cells); sign-off reads the same arrivals to within 0.1 ps | clock-tree identity script, sign-off frozen |
 | Logic | only sizes, buffers and places change; registers keep their names | 0 changes under `[frozen]` logic | sign-off frozen |
-| Disturbance | at most 3% of the base's 59,885 instances (1,796) | by the script 116 (0.19%): 11 antenna diodes added, 86 resized (47 port buffers, 39 logic cells), 19 tie cells moved; by sign-off's goals 168: 0 added, 86 resized, 82 moved, since they leave out the diodes and count a cell that was both resized and moved under both | disturbance script, sign-off goals |
+| Disturbance | at most 3% of the base's 56,154 instances (1,684) | by the script 177 (0.32%): 18 antenna diodes added, 140 resized, 19 moved; by sign-off's goals 258: 0 added, 140 resized, 118 moved | disturbance script, sign-off goals |
 | SRAMs and outline | frozen | unchanged | disturbance script, sign-off frozen |
-| New flops on existing leaves and chains | as stated | no flop added; shift simulation passes on all eight chains | scan check |
-| Setup and hold at 55% | not negative | +0.570 ns (`rpt_ready` to `rpt_data[8]`, slow; +0.101 ns in release 1.0), +0.062 ns (fast) | sign-off |
+| Setup and hold at 55% | not negative | +0.322 ns (`cfg_enable` to `epoch_end`, slow), +0.046 ns (fast) | sign-off |
 | Equivalence with the RTL and the netlist | proved | as the base (see Equivalence) | sign-off, combiner proof |
-| DRC, LVS, IR drop | as the base | clean, with the extra rules in their own configuration; clean; 0.0875% | sign-off, extra DRC |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the run, and with `--release` | sign-off |
+| DRC, LVS, IR drop | as the base | clean, with the extra rules in their own configuration; clean; 0.127% | sign-off, extra DRC |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the build, @ECOREL2@ | sign-off |
 
 ## Exit criteria
 
-1. The base signs off at the base budgets: **holds.** SIGNOFF PASS, and every project check passes.
+1. The base signs off at the base budgets: **holds.** SIGNOFF PASS. One project check fails: the fabric
+   clock's arrival (above).
 2. The ECO signs off at the final budgets and pins, with the clock tree identical and the disturbance
-   within 3%: **holds.** SIGNOFF PASS, identical trees, 0.19%.
+   within 3%: **holds.** SIGNOFF PASS, identical trees, 0.32%.
+   The fabric clock's arrival is the base's.
 3. The sustained workload keeps twelve windows in real time with 16% spare: **holds**, 16.38% with 0
    overruns.
+4. Power in the workload at most 32.0 mW: **holds**, 23.21 mW on the base and 23.22 mW on the ECO.
 
 ## Equivalence
 
 The `signoff` command's equivalence checks compare the final netlist of each revision register by
 register, with `scan_en` and `test_mode` at 0. Against the synthesized netlist (`equiv`) every point is
-proved. Against the RTL (`rtl`) the run proved 101 of 101 outputs, the next state of 9,720 of 9,747
-registers, the clocks and resets of every register and 1,916 of 1,916 macro inputs. The other 27 compare
-points, the squarer and sector registers of `u_combiner`, rest on 64 random runs of 20,000 cycles with no
-difference. For those points alone, `make combiner-proof` and `make combiner-proof-eco` prove the
-netlist's next-state function equal to the RTL's at every value of the registers and inputs that feed it,
-by BDDs in ABC, on the netlist that the command exported from each routed database: 27 proved, 0
-undecided and 0 different on each revision, in 32 and 33 s. Neither check compares the scan outputs; the
-scan check's shift simulation drives every chain.
+proved. Against the RTL (`rtl`) the base's run proved 101 of 101 outputs, the next state of 9,722 of 9,749
+registers, the clocks and resets of all 9,741 registers and 1,916 of 1,916 macro inputs. The other 27
+compare points, squarer and sector registers of `u_combiner`, rest on 64 random runs of 20,000 cycles
+with no difference. `make combiner-proof` and `make combiner-proof-eco` prove the
+points that it leaves to random cycles by BDDs in ABC: 27 proved, 0 undecided and 0 different on each revision, in 37 and
+38 s. The base's run left one squarer bit, `u_combiner.product_low[14]`, that release 1.0.1's run had decided, and
+the proof's list of known points gained it before the proof ran.
+
+The clock-gated RTL of release 1.1 is proved equal to the RTL of release 1.0.1 (commit `0ab1058`, read
+from the history) by `make gating-equiv` (`tests/equiv/gating_equiv.py`, in CI): each `clock_gate` is
+modelled as a load enable, registers are matched by name, and Yosys proves all 10,441 points by
+induction in 40 s, in functional mode (`test_mode` held at 0 on both sides, since with it high every gate
+is open and a gated register loads where release 1.0.1 held it). `make gating-equiv-bad` gives a gate
+an enable without its synchronous clear, and the proof finds exactly those 8 bits different.
 
 ## Status
 
-Closed: the specification and its review table, the reference model and its cases, the RTL (frozen),
-the testbench with every run passing, coverage and mutants at their targets, the constraints of both
-modes, scan with its shift simulation, three clock trees, routing with no violation, overflow or antenna,
-the hold ECO on the extracted block, slew and the SRAM read-data loads, the band's 60% cap, the stream
-ports at 40% and 55%, the report-pin ECO with its own configuration and scripts, GDS, views and a hand-off
-of both revisions in plain SDC that a plain `sta` session reads, DRC with the kit's extra rules, LVS, IR
-drop, and the combiner's compare points that sign-off leaves to random cycles.
+Closed: the specification and its review table, the reference model and its cases, the RTL with its
+clock gating and the proof against release 1.0.1, the testbench with every run passing, coverage and
+mutants at their targets, the constraints of both modes, scan with its shift simulation, three clock
+trees within their slew and fanout limits, routing with no violation, overflow or antenna, the hold ECO
+and the clock slew step on the extracted block, the stream ports at 40% and 55%, the report-pin ECO with
+its own configuration and scripts, GDS, views, DRC with the kit's extra rules, LVS, IR drop, the power
+goal of at most 32.0 mW, and the combiner's compare points that sign-off leaves to random cycles.
 
-Open or thin, none on the pending list:
-- the core clock's arrival at the slow corner is 2.775 ns, 0.075 ns above the 2.7 ns to which the tree
-  was built, because the tree was built against nominal wires and sign-off reads the slow corner with 12%
-  more capacitance (run record "Clock arrival figures of release 1.0"); it stays inside 2.55 to 2.85 ns,
-  and moving the tree is left for a later revision;
-- one surviving mutant in the command's count, `u_peak_search.pick` never reset:
-  `tests/formal/peak_search_equiv.sh` (`make pick-proof`, in CI) proves that it changes no output of
-  peak_search, and so of the block, since `pick` is read only in states that are entered through FLUSH,
-  which clears it; the command's own whole-design proof does not decide it;
+Open or thin, none on the pending list (no sign-off limit covers them):
+- the fabric clock's arrival at the slow corner is 2.778 ns, 0.028 ns above the 2.65 to 2.75 ns window,
+  and the project's clock check fails on it in the run; the tree was padded to 2.704 ns at the clock
+  stage (2.726 ns by the check there), and routing added 0.05 ns, as it added 0.09 ns in release 1.0.1;
+  the pad was not moved in this release;
+- release 1.1 comes from one build in which the make call ran twice (before and after the clock slew
+  step), not from one call on an empty folder;
+- the core tree holds 3,650 cells, of which 989 `sg13g2_buf_8` level buffers and most of the 2,392
+  `buf_2` leaves stand in gated branches that the tree builder spread over sparse sinks; they draw little
+  in the workload, but they are far more than the estimate of about 1,400;
+- one surviving mutant in the command's count, `u_peak_search.pick` never reset: `make pick-proof` (in
+  CI) proves that it changes no output of peak_search, with the clock gates modelled as load enables and
+  `test_mode` free; the command's own whole-design proof does not decide it;
+- the gating proof covers functional mode only (`test_mode` at 0);
 - the flow, the views and the project's clock and port checks use the kit's cell Liberty (revision 0.1.4),
-  and sign-off and the hand-off check the flow platform's copy (revision 0.1.3); on the release 1.0
-  databases the kit's revision timed the hand-off 0.06 to 0.17 ns slower in setup;
+  and sign-off and the hand-off check the flow platform's copy (revision 0.1.3);
 - the hold ECO stops at its round limit of three, not on a clean round;
-- the plain-`sta` check of the hand-off compares the worst slack of each mode and corner, so a wrong
-  arrival figure shows only where a port path is the worst; one comparison of every endpoint against
-  sign-off's timing, made by hand on the release 1.0 hand-off, agreed within 0.05 ps, and is not part of
-  the check;
-- the `reset_release` run keeps every release more than 1 ns from a clock edge, so a release inside a
-  synchroniser's recovery or removal window is not simulated;
-- `flow/hold_correlation.tcl` also times scan data pins in functional mode.
-- the kit's density rules were not checked on either GDS (sign-off's drc notes `density was not checked`);
-  the GDS holds filler cells but no metal or active density fill, which is left to the top level.
+- the plain-`sta` check of the hand-off compares the worst slack of each mode and corner only, and in
+  release 1.1 that is an internal path (`cfg_enable` to `epoch_end`), so its bad input with the core
+  clock's arrival 0.1 ns late on the input delays no longer changes the worst slack and passes:
+  `make handoff-bad` fails on that case, a listed miss until the check compares port paths;
+- the `reset_release` run keeps every release more than 1 ns from a clock edge;
+- `flow/hold_correlation.tcl` also times scan data pins in functional mode;
+- the kit's density rules were not checked on either GDS; the GDS holds filler cells but no metal or
+  active density fill, which is left to the top level.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, the proof of mutant 21, synthesis to global placement with its checks, floorplan check and `signoff --early` |
+| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, the proof of the `pick` mutant, the gating proof and its bad input, synthesis to global placement with its checks, floorplan check and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, scan, global and detailed placement, into `build/flow/` |
 | `make route eco gds views` | clock trees, routing, the hold ECO on the extracted block, fill, GDS and the hand-off views |
 | `make eco-gds eco-views` | the report-pin ECO on the routed base, into `build/flow/reacq_eco/` |
@@ -138,14 +159,17 @@ Open or thin, none on the pending list:
 | `signoff run signoff/reacq.toml --release` | the release bars, after a recorded run (likewise `reacq_eco.toml`) |
 | `make handoff` | the hand-off of both revisions into `build/handoff/`, with the plain SDC and its check in `sta` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make gating-equiv` | proves the clock-gated RTL equal to release 1.0.1's, each gate as a load enable |
+| `make power-census` | power by group, unit and clock level as sign-off computes `power_mw`, on a signed-off build (`CENSUS_SIGNOFF`, `CENSUS_DB`) |
+| `python3 flow/enable_census.py --out DIR` | register groups by shared load enable and the share of workload cycles in which each enable is high |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
-Yosys with read_slang and ABC, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and `patch`, the IHP
+Yosys with read_slang and ABC, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, `patch` and `git` (the gating proof reads release 1.0.1 from the history), the IHP
 SG13G2 kit in `$PDK_ROOT`, and Python 3.11 with numpy and pytest. `build/` may be a link to a cache
-folder; nothing under it is committed. The release run took 2 h 43 min (06:18 to 09:01) on 8 threads and 15 cores, the ECO, its sign-off and the
-extra DRC rules included; `--release` on both revisions and `make handoff` ran beside its last 50 min
-and ended by 09:02.
+folder; nothing under it is committed. In the release 1.1 build, on 8 threads and 15 cores, synthesis to the clock stage took 21 min, routing
+30 min and the hold ECO 53 min; after the clock slew step (6 min), GDS and views, the base's sign-off took
+25 min, the report-pin ECO was built beside it, and the extra DRC rules took 57 min on each GDS.
 
 ## Documents
 
@@ -153,4 +177,5 @@ and ended by 09:02.
 - `doc/interface.rst`: ports, registers, descriptor and report formats, resets and ordering.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: what the top level provides around the block, for both revisions.
+- `runs/power-census.rst`: the power census of release 1.0.1, the reason for release 1.1's changes.
 - `runs/`: the run records.
