@@ -60,8 +60,10 @@ run)                   sign-off, PASS
 release 1.1, base      make signoff, resumed  +0.322      0          +0.046      0         0           1,058,231     release-1.1.rst
 (2415aee, 8c13c06)     after the clock slew
                        step: GDS, full
-                       sign-off, PASS
+                       sign-off, PASS,
+                       --release PASS
 release 1.1, report-   ECO on the routed      +0.322      0          +0.046      0         0           1,059,025     release-1.1.rst
 pin ECO (same build)   base, GDS, full
-                       sign-off, @ECOV@
+                       sign-off, PASS,
+                       --release PASS
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================

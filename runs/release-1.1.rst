@@ -28,21 +28,54 @@ The fix is a scripted step on the routed base, ``flow/clock_slew_eco.tcl``, betw
 finishing. It reads the hold ECO's extraction, sizes every clock leaf whose slowest load sees more than
 0.2 ns / 1.12 (0.179 ns) at the slow corner one size up, lets detailed placement move the neighbours, and
 routes the touched nets again. A first version held every other cell in place, and detailed routing then
-kept five violations for thirty rounds. With the neighbours free, it reached none in four. The step sized
-62 leaves up (61 ``buf_2`` to ``buf_4`` on the core tree, one on the sample tree) and routed 161 nets
-again.
+kept five violations for thirty rounds; that call (13:40 to 14:19, at commit d326457) was stopped in
+the step. With the neighbours free, the router reached none in four rounds. The step sized
+62 leaves from ``buf_2`` to ``buf_4``, 61 on the core tree (26 of them in gated branches) and one on
+the sample tree, and routed 161 nets again. The worst of them read 0.32 ns at the slow corner on the
+routed wires (``u_combiner.entry_clk``), where the clock stage had estimated 0.2 ns at most.
 
 The make call then ran again in the same checkout and build folder, at commit 8c13c06, whose files differ
 from 2415aee's only in that step, ``flow/finish.tcl`` and the make rules of the final stage. Make compares
 each stage's inputs by content, so it kept synthesis, placement, the clock stage, routing and the hold
 ECO, and ran the base from the slew step on, the report-pin ECO, both sign-offs, the kit's extra DRC
-rules and every project check. Release 1.1 therefore comes from one build whose stages each ran once
-on the committed files, but not from a single make call on an empty folder.
+rules and every project check, from 14:19 to 15:52. The combiner proof's list of known points gained
+one squarer bit (commit 3e76a15) while this call went on, before that proof ran. Release 1.1 therefore
+comes from one build whose stages each ran once on the committed files, but not from a single make call
+on an empty folder.
 
 Verdicts
 --------
 
-@VERDICTS@
+In the build::
+
+    SIGNOFF PASS reacq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+::
+
+    SIGNOFF PASS reacq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The power goal is among the goals (``goals 5 of 5 items passed`` on the base), and ``signoff/pending`` was
+empty throughout. The release bars, on the same build once each recorded sign-off had ended, with their
+own ``--out`` folders::
+
+    SIGNOFF PASS reacq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    SIGNOFF PASS reacq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules (``signoff/reacq_extra_drc.toml`` and ``signoff/reacq_eco_extra_drc.toml``,
+``--only drc``)::
+
+    PASS  drc          3 of 3 items passed, 3396 s      (base; note: density was not checked)
+
+::
+
+    PASS  drc          3 of 3 items passed, 3037 s      (ECO; note: density was not checked)
+
+Each ends ``SIGNOFF PARTIAL ... (not signed off): 1 passed``, since those configurations run ``drc``
+alone. ``make`` ended at 15:52 with status 2, because the project's clock check failed on the fabric
+clock on both revisions (below); every other project check in the run passed.
 
 Before and after
 ----------------

@@ -27,9 +27,9 @@ from that build. A single make call on an empty folder at the final commit has n
 
 **Both revisions are signed off in the build:** `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS
 reacq_eco: 30 passed`, with `signoff/pending` empty and the power goal (at most 32.0 mW) among the goals.
-The release bars on the same build: `SIGNOFF PASS reacq: 30 passed` and @ECOREL@. The kit's extra DRC
+The release bars on the same build: `SIGNOFF PASS reacq: 30 passed` and `SIGNOFF PASS reacq_eco: 31 passed`. The kit's extra DRC
 rules, in configurations of their own: `PASS drc 3 of 3 items passed` on the base's GDS (3,396 s) and
-@ECOXDRC@. Every project check passed except one: the clock check fails on the fabric clock, whose
+on the ECO's (3,037 s). Every project check passed except one: the clock check fails on the fabric clock, whose
 arrival at the slow corner is 2.778 ns against the window of 2.65 to 2.75 ns, so `make` ended with the
 failure marker set. `make handoff` passed on the build (12 of 12 sets); `make handoff-bad`, run after it,
 fails on one of its three cases (see Status).
@@ -56,7 +56,7 @@ row's first figure, which comes from the first synthesis. Release 1.0.1's figure
 | Slew, capacitance, fanout | within Liberty's limits | no pin over at any corner; SRAM read data at most 11.88 fF (both revisions) of 64 fF | sign-off, SRAM load report |
 | Router violations, antennas | none | none | sign-off |
 | Static IR drop per rail | at most 3% | 0.127% | sign-off |
-| DRC, LVS | clean | clean, with the kit's main and back-end rules in sign-off and its extra rules in a configuration of their own (@XDRC@) | sign-off, extra DRC |
+| DRC, LVS | clean | clean, with the kit's main and back-end rules in sign-off and its extra rules in a configuration of their own (`PASS drc 3 of 3 items passed` on both GDS files; density was not checked) | sign-off, extra DRC |
 | Size | about 33,000 cells | 34,307 cells at 24 taps (area mapping, first synthesis); 41,448 logic cells, 56,146 placed (release 1.0.1 44,606 and 59,877) | sign-off |
 | Spare cycles, twelve windows; overruns | at least 16%; 0 | 16.38%; 0 | bench |
 | Testbench runs | all pass | 12 of 12 (17 of 17 items) | bench |
@@ -79,7 +79,7 @@ From the same build, on the base's routed database.
 | Setup and hold at 55% | not negative | +0.322 ns (`cfg_enable` to `epoch_end`, slow), +0.046 ns (fast) | sign-off |
 | Equivalence with the RTL and the netlist | proved | as the base (see Equivalence) | sign-off, combiner proof |
 | DRC, LVS, IR drop | as the base | clean, with the extra rules in their own configuration; clean; 0.127% | sign-off, extra DRC |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the build, @ECOREL2@ | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the build, and with `--release` (31 passed) | sign-off |
 
 ## Exit criteria
 
