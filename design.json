@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_link.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_512x32.sv",

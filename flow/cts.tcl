@@ -266,13 +266,15 @@ estimate_parasitics -placement
 # the mean further from the target than it was comes out again
 proc pad_root {port net location} {
   set sinks [concat {*}[dict values [clock_groups $port]]]
+  set target $::clock_insertion
+  if {[dict exists $::clock_route_allowance $port]} { set target [expr {$target - [dict get $::clock_route_allowance $port]}] }
   set count 0
-  while {$::clock_insertion - [late_mean $sinks] > $::gate_tolerance && $count < 40} {
+  while {$target - [late_mean $sinks] > $::gate_tolerance && $count < 40} {
     set before [late_mean $sinks]
-    set cell [expr {$::clock_insertion - $before > $::clock_delay_step ? $::clock_delay_cell : $::trunk_pad}]
+    set cell [expr {$target - $before > $::clock_delay_step ? $::clock_delay_cell : $::trunk_pad}]
     insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name ${port}_pad_$count -net_name ${port}_pad_${count}_net
     estimate_parasitics -placement
-    if {abs([late_mean $sinks] - $::clock_insertion) > abs($before - $::clock_insertion)} {
+    if {abs([late_mean $sinks] - $target) > abs($before - $target)} {
       # the net's one load is the pad just inserted, whatever number insert_buffer appended to its name
       set pad [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == input"]]]
       if {[llength $pad] != 1 || ![string match ${port}_pad_$count* $pad]} { error "$port: the last pad on $net is not alone ($pad)" }
@@ -287,11 +289,11 @@ proc pad_root {port net location} {
   # about 0.2 ns
   set pad [get_cells -quiet -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
   if {$count > 0 && [llength $pad] == 1 && [get_property [get_lib_cells -of_objects $pad] name] eq $::trunk_pad} {
-    set best [list [expr {abs([late_mean $sinks] - $::clock_insertion)}] $::trunk_pad]
+    set best [list [expr {abs([late_mean $sinks] - $target)}] $::trunk_pad]
     foreach cell $::clock_fine_pads {
       replace_cell $pad $cell
       estimate_parasitics -placement
-      set miss [expr {abs([late_mean $sinks] - $::clock_insertion)}]
+      set miss [expr {abs([late_mean $sinks] - $target)}]
       if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
     }
     replace_cell $pad [lindex $best 1]
@@ -299,8 +301,8 @@ proc pad_root {port net location} {
     puts [format "%s: last pad on %s" $port [lindex $best 1]]
   }
   puts [format "%s: %d cells at the root, mean insertion %.3f ns over %d sinks" $port $count [late_mean $sinks] [llength $sinks]]
-  if {abs([late_mean $sinks] - $::clock_insertion) > $::gate_tolerance} {
-    puts [format "%s: mean insertion %.3f ns, off the %.2f ns target by more than %.2f ns" $port [late_mean $sinks] $::clock_insertion $::gate_tolerance]
+  if {abs([late_mean $sinks] - $target) > $::gate_tolerance} {
+    puts [format "%s: mean insertion %.3f ns, off the %.2f ns target by more than %.2f ns" $port [late_mean $sinks] $target $::gate_tolerance]
   }
 }
 

@@ -77,6 +77,8 @@ set cts_buffer_distance 400
 set cts_macro_cluster_size 2
 set cts_macro_cluster_diameter 300
 set clock_insertion 2.70
+# routing has added 0.05 to 0.09 ns to the fabric tree after its pads, so its pads aim that much lower
+set clock_route_allowance {fabric_clk 0.06}
 set gate_tolerance 0.05
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 300.0

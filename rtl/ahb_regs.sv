@@ -16,8 +16,8 @@ module ahb_regs (
     output logic        ahb_irq,
 
     output logic        ctrl_enable,
-    output logic [4:0]  ctrl_power_shift,
-    output logic [7:0]  ctrl_bin_step,
+    output logic [4:0]  start_power_shift,
+    output logic [7:0]  start_bin_step,
     output logic [11:0] win_enable,
 
     output logic        access_start,
@@ -57,8 +57,11 @@ module ahb_regs (
     logic [2:0]  write_index;
     logic        read_core;
 
+    logic [4:0]  ctrl_power_shift;
+    logic [7:0]  ctrl_bin_step;
     logic [2:0]  irq_status;
     logic [2:0]  irq_enable;
+    logic        start_load;
 
     logic        ctrl_enable_next;
     logic [4:0]  ctrl_power_shift_next;
@@ -137,6 +140,18 @@ module ahb_regs (
         end
     end
 
+    // The core copies POWER_SHIFT and BIN_STEP when it sees ENABLE rise, without a synchroniser. These
+    // copies change only with a write that sets ENABLE from 0 and keep their value through a fabric reset,
+    // so they are still whenever the core takes them.
+    assign start_load = write_pending && write_index == REG_CTRL && ahb_hwdata[0] && !ctrl_enable;
+
+    always_ff @(posedge fabric_clk) begin
+        if (start_load) begin
+            start_power_shift <= ahb_hwdata[12:8];
+            start_bin_step    <= ahb_hwdata[23:16];
+        end
+    end
+
     // read data from the next state, so a read right behind a write sees the write
     always_comb begin
         case (ahb_haddr[4:2])
@@ -177,7 +192,6 @@ module ahb_regs (
             write_index   <= '0;
             read_core     <= 1'b0;
             access_start  <= 1'b0;
-            access_write  <= 1'b0;
         end else begin
             write_pending <= 1'b0;
             access_start  <= 1'b0;
@@ -197,7 +211,6 @@ module ahb_regs (
                         end else begin
                             state         <= CORE_START;
                             ahb_hreadyout <= 1'b0;
-                            access_write  <= ahb_hwrite;
                             read_core     <= !ahb_hwrite;
                         end
                     end
@@ -253,10 +266,13 @@ module ahb_regs (
             ahb_hrdata <= access_read_data;
     end
 
-    // held for the core until the next core access
+    // held for the core until the next core access, and through a fabric reset, since an access that
+    // reached the core completes there
     always_ff @(posedge fabric_clk) begin
-        if (transfer && (state == IDLE || state == ERROR_LAST) && legal && !fabric_hit && core_hit)
+        if (transfer && (state == IDLE || state == ERROR_LAST) && legal && !fabric_hit && core_hit) begin
+            access_write   <= ahb_hwrite;
             access_address <= {ahb_haddr[15], ahb_haddr[12:2]};
+        end
     end
 
     assign write_load = state == CORE_START && settled && link_up;

@@ -20,6 +20,8 @@ module bank_accumulator #(
     input  logic               close_sign,
     input  logic [7:0]         close_block,
     input  logic [7:0]         close_dwell,
+    input  logic [4:0]         close_power_shift,
+    input  logic [7:0]         close_bin_step,
     output logic               dump_done,
 
     // dump chain
@@ -60,7 +62,9 @@ module bank_accumulator #(
     output logic               entry_sign,
     output logic               entry_saturated,
     output logic [7:0]         entry_block,
-    output logic [7:0]         entry_dwell
+    output logic [7:0]         entry_dwell,
+    output logic [4:0]         entry_power_shift,
+    output logic [7:0]         entry_bin_step
 );
 
     // dump tag
@@ -75,6 +79,8 @@ module bank_accumulator #(
     logic       tag_sign;
     logic [7:0] tag_block;
     logic [7:0] tag_dwell;
+    logic [4:0] tag_power_shift;
+    logic [7:0] tag_bin_step;
 
     logic       dump_start;
     logic       tag_clk;
@@ -106,6 +112,8 @@ module bank_accumulator #(
         tag_sign <= close_sign;
         tag_block <= close_block;
         tag_dwell <= close_dwell;
+        tag_power_shift <= close_power_shift;
+        tag_bin_step <= close_bin_step;
     end
 
     always_ff @(posedge tag_clk or negedge rst_n) begin
@@ -313,6 +321,8 @@ module bank_accumulator #(
         entry_saturated <= epoch_flag;
         entry_block <= tag_block;
         entry_dwell <= tag_dwell;
+        entry_power_shift <= tag_power_shift;
+        entry_bin_step <= tag_bin_step;
     end
 
     // combiner read request, served in a cycle that the dump leaves free

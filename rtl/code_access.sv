@@ -12,8 +12,8 @@ module code_access (
     output logic        link_ready,
 
     input  logic        ctrl_enable,
-    input  logic [4:0]  ctrl_power_shift,
-    input  logic [7:0]  ctrl_bin_step,
+    input  logic [4:0]  start_power_shift,
+    input  logic [7:0]  start_bin_step,
     input  logic [11:0] win_enable,
 
     output logic        irq_overrun,
@@ -67,6 +67,7 @@ module code_access (
 
     // core half
     logic        request_synced;
+    logic        request_seen;
     logic        ack_toggle;
     logic        serving;
     logic [1:0]  state;
@@ -135,7 +136,16 @@ module code_access (
         .q     (request_synced)
     );
 
-    assign service_start = state == IDLE && request_synced != ack_toggle;
+    // A fabric reset clears request_toggle at once and this half two edges later, so the request passes
+    // one more flop than the reset and its clear never starts a service.
+    always_ff @(posedge core_clk or negedge fabric_link_reset_n) begin
+        if (!fabric_link_reset_n)
+            request_seen <= 1'b0;
+        else
+            request_seen <= request_synced;
+    end
+
+    assign service_start = state == IDLE && request_seen != ack_toggle;
     assign service_end   = (state == DECODE && !capture_address[11]) || (state == HOST && host_done);
 
     // A fabric reset clears serving but not the service itself, so an access that reached the core
@@ -255,16 +265,32 @@ module code_access (
         );
     end
 
-    // POWER_SHIFT and BIN_STEP change only while the engine is disabled, so they are taken without a synchroniser
-    always_ff @(posedge core_clk or negedge fabric_link_reset_n) begin
-        if (!fabric_link_reset_n) begin
-            cfg_power_shift <= '0;
-            cfg_bin_step    <= '0;
-        end else if (!cfg_enable) begin
-            cfg_power_shift <= ctrl_power_shift;
-            cfg_bin_step    <= ctrl_bin_step;
+    // POWER_SHIFT and BIN_STEP, copied when the synchronised ENABLE rises. The slave changes its copies
+    // only with a write that sets ENABLE, and the next such write comes two fabric cycles after the one
+    // that made this rise, later than the copy, so they need no synchroniser.
+    logic        enable_seen;
+    logic        enable_rise;
+    logic [4:0]  taken_power_shift;
+    logic [7:0]  taken_bin_step;
+
+    assign enable_rise = cfg_enable && !enable_seen;
+
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            enable_seen       <= 1'b0;
+            taken_power_shift <= '0;
+            taken_bin_step    <= '0;
+        end else begin
+            enable_seen <= cfg_enable;
+            if (enable_rise) begin
+                taken_power_shift <= start_power_shift;
+                taken_bin_step    <= start_bin_step;
+            end
         end
     end
+
+    assign cfg_power_shift = enable_rise ? start_power_shift : taken_power_shift;
+    assign cfg_bin_step    = enable_rise ? start_bin_step : taken_bin_step;
 
     // Events toggle at most once every eight core cycles, so that each toggle is held for more than two
     // fabric cycles. Events meanwhile are merged, which the sticky interrupt bits allow.

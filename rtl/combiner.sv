@@ -5,9 +5,6 @@ module combiner #(
     input  logic               rst_n,
     input  logic               test_mode,
 
-    input  logic [4:0]         cfg_power_shift,
-    input  logic [7:0]         cfg_bin_step,
-
     // epoch entries from the bank accumulator
     input  logic               entry_valid,
     output logic               entry_ready,
@@ -21,6 +18,8 @@ module combiner #(
     input  logic               entry_saturated,
     input  logic [7:0]         entry_block,
     input  logic [7:0]         entry_dwell,
+    input  logic [4:0]         entry_power_shift,
+    input  logic [7:0]         entry_bin_step,
 
     // bank reads
     output logic               bank_read,
@@ -91,6 +90,8 @@ module combiner #(
     logic       sign;
     logic [7:0] block;
     logic [7:0] dwell;
+    logic [4:0] power_shift;
+    logic [7:0] bin_step;
     logic       run_saturated;
     logic [11:0] dwell_flag;
     logic [1:0] ram;
@@ -137,6 +138,8 @@ module combiner #(
     always_ff @(posedge entry_clk) begin
         block <= entry_block;
         dwell <= entry_dwell;
+        power_shift <= entry_power_shift;
+        bin_step <= entry_bin_step;
     end
 
     // bin phasors, one sector of eight per bin
@@ -145,7 +148,7 @@ module combiner #(
     logic [8:0]  bin_phase [4];
     logic [2:0]  sector [4];
 
-    assign phase_one = 9'(epoch) * 9'(cfg_bin_step);
+    assign phase_one = 9'(epoch) * 9'(bin_step);
     assign phase_three = phase_one + {phase_one[7:0], 1'b0};
     assign bin_phase[0] = -phase_three;
     assign bin_phase[1] = -phase_one;
@@ -465,7 +468,7 @@ module combiner #(
     logic        magnitude_clk;
     logic        power_clk;
 
-    assign magnitude_shifted = magnitude >> cfg_power_shift;
+    assign magnitude_shifted = magnitude >> power_shift;
     assign scaled_over = |magnitude_shifted[43:20];
     assign power_sum = {1'b0, power_hold_2} + {1'b0, magnitude_shifted[19:0]};
     assign power_over = scaled_over || (!interval_first && power_sum[20]);

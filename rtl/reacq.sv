@@ -53,16 +53,18 @@ module reacq #(
         .sync_rst_n (core_reset_n)
     );
 
-    reset_sync u_sample_link_reset (
+    reset_link u_sample_link_reset (
         .clk        (core_clk),
-        .rst_n      (core_rst_n & sample_rst_n),
+        .own_rst_n  (core_rst_n),
+        .far_rst_n  (sample_rst_n),
         .test_mode  (test_mode),
         .sync_rst_n (sample_link_reset_n)
     );
 
-    reset_sync u_fabric_link_reset (
+    reset_link u_fabric_link_reset (
         .clk        (core_clk),
-        .rst_n      (core_rst_n & fabric_rst_n),
+        .own_rst_n  (core_rst_n),
+        .far_rst_n  (fabric_rst_n),
         .test_mode  (test_mode),
         .sync_rst_n (fabric_link_reset_n)
     );
@@ -74,9 +76,10 @@ module reacq #(
         .sync_rst_n (sample_reset_n)
     );
 
-    reset_sync u_core_link_reset (
+    reset_link u_core_link_reset (
         .clk        (fabric_clk),
-        .rst_n      (fabric_rst_n & core_rst_n),
+        .own_rst_n  (fabric_rst_n),
+        .far_rst_n  (core_rst_n),
         .test_mode  (test_mode),
         .sync_rst_n (core_link_reset_n)
     );
@@ -236,6 +239,8 @@ module reacq #(
     logic              close_sign;
     logic [7:0]        close_block;
     logic [7:0]        close_dwell;
+    logic [4:0]        close_power_shift;
+    logic [7:0]        close_bin_step;
     logic              dump_done;
 
     sequencer u_sequencer (
@@ -249,6 +254,8 @@ module reacq #(
         .sample_read_data       (sample_read_data),
         .cfg_enable             (cfg_enable),
         .cfg_window_enable      (cfg_window_enable),
+        .cfg_power_shift        (cfg_power_shift),
+        .cfg_bin_step           (cfg_bin_step),
         .window_loaded          (window_loaded),
         .preload_valid          (preload_valid),
         .preload_window         (preload_window),
@@ -307,6 +314,8 @@ module reacq #(
         .close_sign             (close_sign),
         .close_block            (close_block),
         .close_dwell            (close_dwell),
+        .close_power_shift      (close_power_shift),
+        .close_bin_step         (close_bin_step),
         .dump_done              (dump_done),
         .status_last_block      (status_last_block),
         .status_block_seen      (status_block_seen),
@@ -593,6 +602,8 @@ module reacq #(
     logic        entry_saturated;
     logic [7:0]  entry_block;
     logic [7:0]  entry_dwell;
+    logic [4:0]  entry_power_shift;
+    logic [7:0]  entry_bin_step;
 
     bank_accumulator #(
         .TAPS (TAPS)
@@ -614,6 +625,8 @@ module reacq #(
         .close_sign        (close_sign),
         .close_block       (close_block),
         .close_dwell       (close_dwell),
+        .close_power_shift (close_power_shift),
+        .close_bin_step    (close_bin_step),
         .dump_done         (dump_done),
         .chain_valid       (chain_valid),
         .chain_i           (chain_i),
@@ -646,7 +659,9 @@ module reacq #(
         .entry_sign        (entry_sign),
         .entry_saturated   (entry_saturated),
         .entry_block       (entry_block),
-        .entry_dwell       (entry_dwell)
+        .entry_dwell       (entry_dwell),
+        .entry_power_shift (entry_power_shift),
+        .entry_bin_step    (entry_bin_step)
     );
 
     sram_512x32 u_bank_ram0 (
@@ -715,8 +730,6 @@ module reacq #(
         .clk                (core_clk),
         .rst_n              (core_reset_n),
         .test_mode          (test_mode),
-        .cfg_power_shift    (cfg_power_shift),
-        .cfg_bin_step       (cfg_bin_step),
         .entry_valid        (entry_valid),
         .entry_ready        (entry_ready),
         .entry_window       (entry_window),
@@ -729,6 +742,8 @@ module reacq #(
         .entry_saturated    (entry_saturated),
         .entry_block        (entry_block),
         .entry_dwell        (entry_dwell),
+        .entry_power_shift  (entry_power_shift),
+        .entry_bin_step     (entry_bin_step),
         .bank_read          (bank_read),
         .bank_read_parity   (bank_read_parity),
         .bank_read_address  (bank_read_address),
@@ -853,8 +868,8 @@ module reacq #(
 
     // registers and the fabric crossing
     logic        ctrl_enable;
-    logic [4:0]  ctrl_power_shift;
-    logic [7:0]  ctrl_bin_step;
+    logic [4:0]  start_power_shift;
+    logic [7:0]  start_bin_step;
     logic [11:0] win_enable;
     logic        access_start;
     logic        access_write;
@@ -884,8 +899,8 @@ module reacq #(
         .ahb_hresp         (ahb_hresp),
         .ahb_irq           (ahb_irq),
         .ctrl_enable       (ctrl_enable),
-        .ctrl_power_shift  (ctrl_power_shift),
-        .ctrl_bin_step     (ctrl_bin_step),
+        .start_power_shift (start_power_shift),
+        .start_bin_step    (start_bin_step),
         .win_enable        (win_enable),
         .access_start      (access_start),
         .access_write      (access_write),
@@ -910,8 +925,8 @@ module reacq #(
         .access_done          (access_done),
         .access_read_data     (access_read_data),
         .ctrl_enable          (ctrl_enable),
-        .ctrl_power_shift     (ctrl_power_shift),
-        .ctrl_bin_step        (ctrl_bin_step),
+        .start_power_shift    (start_power_shift),
+        .start_bin_step       (start_bin_step),
         .win_enable           (win_enable),
         .irq_overrun          (irq_overrun),
         .irq_aid              (irq_aid),

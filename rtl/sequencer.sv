@@ -13,6 +13,8 @@ module sequencer (
     // configuration
     input  logic        cfg_enable,
     input  logic [11:0] cfg_window_enable,
+    input  logic [4:0]  cfg_power_shift,
+    input  logic [7:0]  cfg_bin_step,
 
     // window state
     input  logic [11:0] window_loaded,
@@ -79,6 +81,8 @@ module sequencer (
     output logic        close_sign,
     output logic [7:0]  close_block,
     output logic [7:0]  close_dwell,
+    output logic [4:0]  close_power_shift,
+    output logic [7:0]  close_bin_step,
     input  logic        dump_done,
 
     // status
@@ -112,6 +116,8 @@ module sequencer (
     logic        in_block;
     logic [7:0]  block_number;
     logic        block_half;
+    logic [4:0]  block_power_shift;
+    logic [7:0]  block_bin_step;
     logic [11:0] remaining;
     logic [11:0] remaining_next;
     logic [3:0]  next_window;
@@ -301,17 +307,21 @@ module sequencer (
 
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            in_block     <= 1'b0;
-            block_number <= 8'd0;
-            block_half   <= 1'b0;
-            abandon      <= 1'b0;
-            remaining    <= 12'd0;
-            next_window  <= 4'd0;
+            in_block          <= 1'b0;
+            block_number      <= 8'd0;
+            block_half        <= 1'b0;
+            block_power_shift <= 5'd0;
+            block_bin_step    <= 8'd0;
+            abandon           <= 1'b0;
+            remaining         <= 12'd0;
+            next_window       <= 4'd0;
         end else begin
             if (block_start) begin
-                in_block     <= (run_set != 12'd0);
-                block_number <= last_block;
-                block_half   <= pending_half;
+                in_block          <= (run_set != 12'd0);
+                block_number      <= last_block;
+                block_half        <= pending_half;
+                block_power_shift <= cfg_power_shift;
+                block_bin_step    <= cfg_bin_step;
             end else if (block_end) begin
                 in_block <= 1'b0;
             end
@@ -479,6 +489,8 @@ module sequencer (
             close_sign   <= 1'b0;
             close_block  <= 8'd0;
             close_dwell  <= 8'd0;
+            close_power_shift <= 5'd0;
+            close_bin_step    <= 8'd0;
         end else begin
             dump_window  <= active_window;
             dump_parity  <= parity;
@@ -491,6 +503,8 @@ module sequencer (
             close_sign   <= signal ? SECONDARY_CODE[wipe] : symbols[wipe];
             close_block  <= block_number;
             close_dwell  <= dwell;
+            close_power_shift <= block_power_shift;
+            close_bin_step    <= block_bin_step;
         end
     end
 

@@ -1,0 +1,27 @@
+module reset_link (
+    input  logic clk,
+    input  logic own_rst_n,
+    input  logic far_rst_n,
+    input  logic test_mode,
+    output logic sync_rst_n
+);
+
+    logic sync_stage;
+    logic sync_out;
+
+    // The far domain's reset goes through both flops, so that it clears this half of a crossing on an
+    // edge of clk and a register outside this reset never samples the clear at a random phase.
+    always_ff @(posedge clk or negedge own_rst_n) begin
+        if (!own_rst_n) begin
+            sync_stage <= 1'b0;
+            sync_out   <= 1'b0;
+        end else begin
+            sync_stage <= far_rst_n;
+            sync_out   <= sync_stage;
+        end
+    end
+
+    // scan controls the reset directly from the pins
+    assign sync_rst_n = test_mode ? (own_rst_n & far_rst_n) : sync_out;
+
+endmodule
