@@ -33,7 +33,9 @@ Reset                          Behaviour
 =============================  =========================================================================
 
 Each reset is also synchronised into the other two domains, where it holds that domain's half of every
-crossing in reset. When ``test_mode`` is high every reset synchroniser is bypassed.
+crossing in reset. That half is cleared at once by its own domain's reset, and on the second rising edge of
+its own clock after another domain's reset falls, so that its clear reaches every register outside that
+reset on a clock edge. When ``test_mode`` is high every reset synchroniser is bypassed.
 
 Ports
 -----
@@ -124,6 +126,8 @@ is discarded and counted as malformed. A beat without the marker that arrives wh
 discarded and counted as malformed. A descriptor whose window is above 11, whose ``coherent_epochs`` is 0
 or above 25, whose ``intervals`` is 0, whose ``wipe_index`` is above 24 or whose chip count is above 4,091
 is discarded whole and counted as malformed. Each malformed count sets the aiding interrupt.
+Beat 3 of a descriptor whose beat 0 is out of range is taken at once. A descriptor whose only fault is
+the chip count is held like a valid one, and counted as malformed, not late, when its beat 3 is taken.
 
 Acceptance. Beats 0 to 2 are accepted as they arrive. Beat 3 is held (``aid_ready`` low) until the
 descriptor can be written within 5 core cycles and the next pass of the named window will be over the
@@ -198,10 +202,12 @@ peak     19:0     power            non-coherent power
 =======  =======  ===============  =======================================================================
 
 All other bits are 0. Once ``rpt_valid`` is high it stays high, with ``rpt_data`` unchanged, until the
-beat is taken. Beats of a report follow each other with no gap when ``rpt_ready`` stays high. The engine holds one report ready behind the port. When a window's dwell completes while
-its previous report has not been scanned, and the window's next dwell reaches the end of its first
-coherent interval before that scan starts, the older report is dropped and counted and the report
-interrupt is set.
+beat is taken. Beats of a report follow each other with no gap when ``rpt_ready`` stays high. No report
+waits behind the one in the port: the next scan starts once the last beat of the report before has entered
+the port, and a completed dwell waits in its records until its scan starts. When a window's dwell
+completes while its previous report has not been scanned, and the window's next dwell reaches the end of
+its first coherent interval before that scan starts, the older report is dropped and counted and the
+report interrupt is set.
 
 Registers
 ---------
@@ -224,26 +230,34 @@ Offset   Name             Access  Dom.  Contents
                                         has completed since the core reset; bit 9 sample domain in
                                         reset; bit 10 a block is in progress
 0x104    OVERRUNS         R       core  bits 15:0, saturating
-0x108    AID_LATE         R       core  bits 15:0 descriptors dropped because their block had passed
-0x10C    AID_MALFORMED    R       core  bits 15:0 beats or descriptors discarded by the framing rules
-0x110    RPT_DROPPED      R       core  bits 15:0 reports dropped
+0x108    AID_LATE         R       core  bits 15:0, saturating, descriptors dropped because their
+                                        block had passed
+0x10C    AID_MALFORMED    R       core  bits 15:0, saturating, beats or descriptors discarded by the
+                                        framing rules
+0x110    RPT_DROPPED      R       core  bits 15:0, saturating, reports dropped
 0x114    LOADED           R       core  bits 11:0, windows that are loaded
 0x118    BUSY_CYCLES      R       core  core cycles in which a block was in progress, wrapping
 0x8000   CODE             RW      core  code memory, to 0x9FFF
 =======  ===============  ======  ====  ================================================================
 
-All registers reset to 0. A write to a read-only register ends with OKAY and changes nothing.
-During ``fabric_rst_n`` the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low. ``ENABLE``, ``POWER_SHIFT``, ``BIN_STEP`` and ``WIN_ENABLE`` are taken by the
-core at the start of each block, except that clearing ``ENABLE`` stops the engine after the pass in
-progress. ``POWER_SHIFT`` and ``BIN_STEP`` must only change while ``ENABLE`` is 0. ``ahb_irq`` is high
-while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Writing 1 to an ``IRQ_STATUS`` bit clears it; an event in the
-same cycle sets it again. The counters count from the core reset and are not cleared by a read.
+All registers reset to 0. Bits not listed read as 0, and writes to them are ignored. A write to a
+read-only register ends with OKAY and changes nothing. During ``fabric_rst_n`` the slave holds
+``ahb_hreadyout`` high and ``ahb_hresp`` low. ``ENABLE``, ``POWER_SHIFT``, ``BIN_STEP`` and ``WIN_ENABLE``
+are taken by the core at the start of each block. A block starts one ``sample_clk`` period and 4 to 5 core
+cycles after the edge that takes its last sample, or later while the engine finishes the block before it
+or writes a descriptor. A ``CTRL`` or ``WIN_ENABLE`` write whose data phase ends 4 or more core cycles
+before a block starts is taken by that block, one that ends after the start by the next, and one in
+between by either. Clearing ``ENABLE`` stops the engine after the pass in progress. ``POWER_SHIFT`` and
+``BIN_STEP`` must only change while ``ENABLE`` is 0, and the core takes them as written with the write
+that sets ``ENABLE``. ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Writing 1 to an
+``IRQ_STATUS`` bit clears it; an event in the same cycle sets it again. The counters count from the core
+reset and are not cleared by a read.
 
 The code memory holds 16 slots of 4,092 chips. Chip ``c`` of slot ``s`` is bit ``c mod 64`` of row
 ``c div 64``, and row ``r`` of slot ``s`` is the 64-bit word at offset ``0x8000 + 512 s + 8 r`` (bits
 31:0) and ``+ 4`` (bits 63:32). A chip bit of 1 stands for a chip value of -1. Row 63 holds chips 4,032 to
-4,091 in bits 59:0. A write to a slot that an enabled window uses changes that window's replica at an
-unspecified sample.
+4,091 in bits 59:0. Its bits 63:60 are stored and read back, and never used. A write to a slot that an
+enabled window uses changes that window's replica at an unspecified sample.
 
 Reset of one domain alone
 -------------------------
@@ -252,9 +266,10 @@ Reset of one domain alone
 Domain       Effect
 ===========  ==============================================================================================
 core         Every window is unloaded, and the correlator, bank accumulator, combiner, peak search and both
-             stream ports return to idle. ``aid_ready`` and ``rpt_valid`` are low during the reset. A
-             descriptor or report cut by the reset is dropped whole: after the release the aiding port
-             discards beats until one carries the marker, and the report port starts with a header.
+             stream ports return to idle. The unloading sets no IRQ_STATUS bit. ``aid_ready`` and
+             ``rpt_valid`` are low during the reset. A descriptor or report cut by the reset is dropped
+             whole: after the release the aiding port discards beats until one carries the marker, and the
+             report port starts with a header.
              Memory contents are kept but not used: the first dump of each epoch and the first power of
              each dwell write instead of adding. Block numbering restarts, and the sample writer restarts
              with a new block, because its block count is the sample half of the crossing into the core.
@@ -265,7 +280,9 @@ core         Every window is unloaded, and the correlator, bank accumulator, com
 sample       The writer restarts with a new block. The core finishes the pass in progress, abandons the
              rest of the block in progress and the block being written when the reset arrived, and counts
              no overrun for them. Every window is unloaded (see loss of aiding). BLOCK bit 9 is set
-             while the reset is seen in the core domain.
+             while the reset is seen in the core domain. A block whose last sample is taken less than
+             one ``sample_clk`` period and 3 core cycles before the reset may be lost with it and take
+             no number.
 fabric       Every register returns to 0, so ENABLE and every window enable fall: the core ends the pass in
              progress and then idles. A code or core-register access waiting for the core is ended by the
              reset: if its request had not reached the core domain it is not performed, and if it had, it
@@ -278,9 +295,9 @@ Release of the resets
 
 The fabric half of every crossing leaves reset on the second rising edge of ``fabric_clk`` after the later
 of ``core_rst_n`` and ``fabric_rst_n`` rises, and the core half on the second rising edge of ``core_clk``.
-Edges are counted below from the first rising edge after a release, which is edge 1. A release within the
-recovery or removal time of an edge can be taken by a synchroniser one edge early or late, which moves the
-edges given here by one.
+Edges are counted below from the first rising edge after a release, which is edge 1. An address phase on
+edge k is the one whose address the slave samples on edge k. A release within the recovery or removal time
+of an edge can be taken by a synchroniser one edge early or late, which moves the edges given here by one.
 
 An access to a core register or the code memory starts on the rising edge of ``fabric_clk`` after its
 address phase, but not before edge 7 after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` stays low until

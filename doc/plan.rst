@@ -101,11 +101,11 @@ descriptor's ``wipe_index`` for the first whole epoch. After each epoch ``x = (x
 advances. When ``e`` reaches ``E`` it returns to 0 and ``n`` advances, and when ``n`` reaches ``N`` the
 dwell is complete and ``n`` returns to 0.
 
-The wipe-off sign ``s`` is bit ``x`` of the E1C secondary code ``0011100000001010110110010`` (bit 0 on
-the left) for E1C, or bit ``x`` of the descriptor's symbols for E1B. A 1 inverts the bank word. The
-counters, the sign, the signal type and the block number travel with each closed epoch from the pass
-that closed it, so a descriptor accepted after that pass changes neither how the epoch is combined nor
-the report of a dwell that the epoch completes.
+The wipe-off sign ``s`` is bit ``x`` of the E1C secondary code ``0011100000001010110110010`` (bit 0 on the
+left) for E1C, or bit ``x`` of the descriptor's symbols for E1B. A 1 inverts the bank word. The counters,
+the sign, the signal type, the block number, and ``POWER_SHIFT`` and ``BIN_STEP`` as taken at the start of
+that block, travel with each closed epoch from the pass that closed it, so a descriptor accepted after
+that pass changes neither how the epoch is combined nor the report of a dwell that the epoch completes.
 
 Bin ``b`` (0 to 3) lies at ``(2b - 3) / 2`` bin steps, and ``BIN_STEP`` gives the bin step in 2^-8
 cycles per epoch. The phase of bin ``b`` in 2^-9 cycles and its phasor at epoch index ``e`` are::
@@ -127,8 +127,8 @@ For the signed bank word ``(I, Q)`` the rotated value is::
 
 with ``s`` as +1 or -1. A record holds, for one window, bin and tap, a coherent I and Q of 22 bits signed
 and a power of 20 bits unsigned, in one 64-bit word: I in bits 63:42, Q in bits 41:20 and the power in
-bits 19:0. A rotated epoch is at most 65,534 in size (``I pc + Q ps`` with both words at 32,767), so 25
-epochs reach 1,638,350, which a 22-bit sum holds and a 20-bit sum would not. For each tap and bin::
+bits 19:0. A rotated epoch is at most 65,536 in size (both words at -32,768), so 25 epochs reach
+1,638,400, which a 22-bit sum holds and a 20-bit sum would not. For each tap and bin::
 
     if e == 0:   ci, cq = yi, yq
     else:        ci, cq = sat(ci + yi, 22), sat(cq + yq, 22)
