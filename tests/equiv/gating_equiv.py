@@ -15,6 +15,10 @@ ROOT = HERE.parent.parent
 # the RTL of release 1.0.1, read from git, so the checkout must hold that commit
 RELEASE = '0ab1058'
 
+# the later repair of the RTL, ported onto release 1.0.1 without its gates, is applied with no offset or
+# fuzz, since a hunk that lands elsewhere would change what the proof compares
+REPAIR = HERE / 'release_repair.patch'
+
 # test mode opens every gate, and a gated register then loads whatever its data input holds, which need
 # not match the release, so the proof holds this port low on both sides and covers functional mode
 TEST_MODE = 'test_mode'
@@ -247,7 +251,12 @@ def prove(args, out, left):
     if archive.returncode != 0:
         raise Undecided(f'commit {RELEASE} not in this checkout: {archive.stderr.decode().strip()}')
     subprocess.run(['tar', '-x', '-C', str(release)], input=archive.stdout, check=True)
-    print(f'release 1.0.1: rtl/ of git commit {RELEASE}')
+    repair = subprocess.run(['patch', '-d', str(release), '-p1', '-i', str(REPAIR), '--fuzz=0', '--forward',
+                             '--batch', '--no-backup-if-mismatch', '-r', '-'], capture_output=True, text=True)
+    if repair.returncode != 0 or re.search(r'^Hunk ', repair.stdout, re.MULTILINE):
+        print(repair.stdout + repair.stderr, end='')
+        raise Undecided(f'{REPAIR.name} does not apply exactly to commit {RELEASE}')
+    print(f'release 1.0.1: rtl/ of git commit {RELEASE} with {REPAIR.name}')
 
     gated = out / 'gated'
     gated.mkdir()
