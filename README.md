@@ -105,11 +105,14 @@ points that it leaves to random cycles by BDDs in ABC: 27 proved, 0 undecided an
 the proof's list of known points gained it before the proof ran.
 
 The clock-gated RTL of release 1.1 is proved equal to the RTL of release 1.0.1 (commit `0ab1058`, read
-from the history) by `make gating-equiv` (`tests/equiv/gating_equiv.py`, in CI): each `clock_gate` is
-modelled as a load enable, registers are matched by name, and Yosys proves all 10,441 points by
-induction in 40 s, in functional mode (`test_mode` held at 0 on both sides, since with it high every gate
-is open and a gated register loads where release 1.0.1 held it). `make gating-equiv-bad` gives a gate
-an enable without its synchronous clear, and the proof finds exactly those 8 bits different.
+from the history) by `make gating-equiv` (`tests/equiv/gating_equiv.py`, in CI). The later repair, which
+carries POWER_SHIFT and BIN_STEP with each epoch and clears the link resets on their own clocks, is
+ported onto that copy without gates by `tests/equiv/release_repair.patch`, which must apply exactly.
+Each `clock_gate` is modelled as a load enable, registers are matched by name, and Yosys proves all
+10,522 points by induction in 54 to 75 s (two runs), in functional mode (`test_mode` held at 0 on both
+sides, since with it high every gate is open and a gated register loads where release 1.0.1 held it).
+`make gating-equiv-bad` gives a gate an enable without its synchronous clear, and the proof finds
+exactly those 8 bits different.
 
 ## Status
 
@@ -159,7 +162,7 @@ Open or thin, none on the pending list (no sign-off limit covers them):
 | `signoff run signoff/reacq.toml --release` | the release bars, after a recorded run (likewise `reacq_eco.toml`) |
 | `make handoff` | the hand-off of both revisions into `build/handoff/`, with the plain SDC and its check in `sta` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make gating-equiv` | proves the clock-gated RTL equal to release 1.0.1's, each gate as a load enable |
+| `make gating-equiv` | proves the clock-gated RTL equal to release 1.0.1's with the ported repair, each gate as a load enable |
 | `make power-census` | power by group, unit and clock level as sign-off computes `power_mw`, on a signed-off build (`CENSUS_SIGNOFF`, `CENSUS_DB`) |
 | `python3 flow/enable_census.py --out DIR` | register groups by shared load enable and the share of workload cycles in which each enable is high |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
