@@ -35,6 +35,60 @@ Reset                          Behaviour
 Each reset is also synchronised into the other two domains, where it holds that domain's half of every
 crossing in reset. When ``test_mode`` is high every reset synchroniser is bypassed.
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A register whose data, load enable or clock gate enable comes from a register that another reset clears
+can see that input change at any moment while the other reset is asserted. Every such reset crossing in
+functional mode is listed below with the reason why it is safe, and ``make reset-crossings`` fails on a
+crossing that no row takes and on a pattern that takes none. The resets of a register are those that reach
+its asynchronous clear, directly or through the clear of another register. A register without a reset, and
+a memory port, has the resets of its clock's own reset synchroniser (``core_rst_n`` in ``core_clk``,
+``sample_rst_n`` and ``core_rst_n`` in ``sample_clk``) or, in ``fabric_clk``, ``fabric_rst_n``. Memory read
+data has none. A reset port in the source column stands for its use as data. A register goes by the name
+of its output highest in its top-level instance of the flattened RTL, and ``*`` matches any text.
+
+=====================================  ======================================================  ============================================================
+Source                                 Receiving registers                                     Reason
+=====================================  ======================================================  ============================================================
+``core_rst_n``                         ``u_core_link_reset.*``                                 The far domain's reset is the data input of the first of two
+                                                                                               stages on the near clock, so the near half of each crossing
+                                                                                               enters and leaves reset in step with that clock.
+``fabric_rst_n``                       ``u_fabric_link_reset.*``                               As for ``core_rst_n``.
+``sample_rst_n``                       ``u_sample_link_reset.*``                               As for ``core_rst_n``.
+``u_ahb_regs.ctrl_enable``             ``u_code_access.u_enable_sync.sync_stage``              ENABLE is a level with a two-stage synchroniser. A fabric
+                                                                                               reset that clears it is taken by the core as ENABLE written
+                                                                                               to 0.
+``u_ahb_regs.win_enable``              ``u_code_access.g_window[*].u_window_sync.sync_stage``  Each WIN_ENABLE bit is a level with its own two-stage
+                                                                                               synchroniser. The windows are independent, so bits that
+                                                                                               change together may be seen a cycle apart.
+``u_ahb_regs.held_power_shift``        ``u_code_access.cfg_power_shift``                       POWER_SHIFT may change only while ENABLE is 0, and the core
+                                                                                               loads its copy on the rise of the synchronised ENABLE, two
+                                                                                               core cycles or more after the write. The held value has no
+                                                                                               reset, so a fabric reset leaves it unchanged.
+``u_ahb_regs.held_bin_step``           ``u_code_access.cfg_bin_step``                          As for POWER_SHIFT.
+``u_ahb_regs.access_address``          ``u_code_access.capture_address``                       The slave holds the address of a core access, with no reset,
+                                                                                               from the request until the acknowledge, and the core takes
+                                                                                               it when the synchronised request starts the service.
+``u_ahb_regs.access_write_data``       ``u_code_access.host_write_data``                       As for the address.
+``u_ahb_regs.access_write``            ``u_code_access.capture_write``                         Held with the address, but cleared by a fabric reset. A
+                                                                                               request that the core starts as the reset arrives is then
+                                                                                               served as the write or as a read, which changes nothing, and
+                                                                                               either is allowed for an access that meets the reset (Reset
+                                                                                               of one domain alone).
+``u_code_access.request_toggle``       ``u_code_access.u_request_sync.sync_stage``             The request toggle changes once an access and has a two-
+                                                                                               stage synchroniser. The address, data and direction that it
+                                                                                               qualifies are held until the acknowledge.
+``u_code_access.ack_toggle``           ``u_code_access.u_ack_sync.sync_stage``                 The acknowledge toggle has a two-stage synchroniser.
+``u_code_access.response``             ``u_code_access.access_read_data``                      The response has no reset and is steady from the acknowledge
+                                                                                               until the next request. The slave loads it only in the cycle
+                                                                                               in which the synchronised acknowledge matches its request.
+``u_code_access.event_toggle``         ``u_code_access.g_event[*].u_event_sync.sync_stage``    Each event toggle is held for eight core cycles, more than
+                                                                                               two fabric cycles, and has a two-stage synchroniser.
+``u_sample_writer.sample_block_gray``  ``u_sequencer.u_gray_sync0.sync_stage``,                The block count is a 2-bit Gray code, so one bit changes at
+                                       ``u_sequencer.u_gray_sync1.sync_stage``                 each block, and each bit has a two-stage synchroniser.
+=====================================  ======================================================  ============================================================
+
 Ports
 -----
 
