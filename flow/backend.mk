@@ -101,6 +101,7 @@ base-checks: $(B)/final.odb $(B)/views/reacq.lef
 	mkdir -p build/checks/base
 	CHECK_DB=$(B)/final.odb $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee build/checks/base/floorplan.log || touch $(FAILED)
 	$(MAKE) xcheck || touch $(FAILED)
+	$(MAKE) reset-crossings || touch $(FAILED)
 
 eco-project-checks: $(E)/final.odb $(E)/views/reacq.lef
 	$(MAKE) clock-check CLOCK_DB=$(E)/final.odb CHECK_SPEF=$(E)/views/reacq_slow.spef CHECKS_BUILD=build/checks/eco \
