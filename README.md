@@ -151,15 +151,16 @@ Open or thin, none on the pending list (no sign-off limit covers them):
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, the proof of the `pick` mutant, the gating proof and its bad input, synthesis to global placement with its checks, floorplan check and `signoff --early` |
+| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, the proof of the `pick` mutant, the gating proof and the reset crossing check with their bad inputs, synthesis to global placement with its checks, floorplan check and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, scan, global and detailed placement, into `build/flow/` |
 | `make route eco gds views` | clock trees, routing, the hold ECO on the extracted block, fill, GDS and the hand-off views |
 | `make eco-gds eco-views` | the report-pin ECO on the routed base, into `build/flow/reacq_eco/` |
-| `make -j3 signoff` | everything above from a clean checkout, then the `signoff` command on both configurations, the kit's extra DRC rules on both GDS files, the combiner proofs and the project's clock, port, scan, floorplan, four-state, clock-tree identity and disturbance checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make -j3 signoff` | everything above from a clean checkout, then the `signoff` command on both configurations, the kit's extra DRC rules on both GDS files, the combiner proofs and the project's clock, port, scan, floorplan, four-state, reset crossing, clock-tree identity and disturbance checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `signoff run signoff/reacq.toml --release` | the release bars, after a recorded run (likewise `reacq_eco.toml`) |
 | `make handoff` | the hand-off of both revisions into `build/handoff/`, with the plain SDC and its check in `sta` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gating-equiv` | proves the clock-gated RTL equal to release 1.0.1's, each gate as a load enable |
+| `make reset-crossings` | lists every register that takes data or an enable from a register of another reset, and fails on one that the interface's table of reset crossings leaves out |
 | `make power-census` | power by group, unit and clock level as sign-off computes `power_mw`, on a signed-off build (`CENSUS_SIGNOFF`, `CENSUS_DB`) |
 | `python3 flow/enable_census.py --out DIR` | register groups by shared load enable and the share of workload cycles in which each enable is high |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
