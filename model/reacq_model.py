@@ -341,9 +341,7 @@ class Engine:
             raise ValueError("taps out of range")
         self.codes = codes
         self.taps = taps
-        self.enable = ctrl & 1
-        self.power_shift = field_value(ctrl, 12, 8)
-        self.bin_step = field_value(ctrl, 23, 16)
+        self.take_ctrl(ctrl)
         self.win_enable = win_enable
         self.windows = [None] * WINDOWS
         self.bank = np.zeros((2, WINDOWS * BANK_TAPS, 2), dtype=np.int64)
@@ -354,6 +352,13 @@ class Engine:
         self.aid_interrupt = False
         self.coherent_peak = 0
         self.bank_peak = 0
+
+    # CTRL as the core takes it at the start of a block, so every epoch closed in the block is combined
+    # with these fields, however long it waits in the combiner
+    def take_ctrl(self, ctrl):
+        self.enable = ctrl & 1
+        self.power_shift = field_value(ctrl, 12, 8)
+        self.bin_step = field_value(ctrl, 23, 16)
 
     def load(self, descriptor):
         if not descriptor.well_formed():

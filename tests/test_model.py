@@ -277,6 +277,22 @@ def test_power_shift_and_20_bit_saturation():
     assert model.usat(-5, 20) == 0 and model.usat(1 << 20, 20) == (1 << 20) - 1
 
 
+def test_ctrl_of_each_block_combines_the_epochs_closed_in_it():
+    # epoch 0 closes in block 5 and epoch 1 in block 6, where bin 3 turns epoch 1 by 144 / 512 cycles
+    # (sector 2) with BIN_STEP 48 and by 288 / 512 (sector 5) with 96
+    sums = np.full(24, 1000, dtype=np.int64)
+    powers = []
+    for later in (1 | (3 << 8) | (48 << 16), 1 | (1 << 8) | (96 << 16)):
+        engine = model.Engine(random_memory(1), taps=24, ctrl=1 | (3 << 8) | (48 << 16))
+        engine.load(descriptor(window=0, coherent_epochs=2, intervals=1, signal=model.E1B, symbols=0))
+        engine.windows[0].started = True
+        engine.dump(0, 5, 10, sums, 0 * sums, True)
+        engine.take_ctrl(later)
+        engine.dump(0, 6, 10, sums, 0 * sums, True)
+        powers.append(int(engine.power[0, 3, 0]))
+    assert powers == [(1000 ** 2 + 1000 ** 2) >> 3, (0 ** 2 + 1000 ** 2) >> 1]
+
+
 # peak search and reports
 
 def test_parabolic_offset():
