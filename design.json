@@ -41,9 +41,10 @@
     "data": ["tests/cases"],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=single,pair,retag", "+test=strong25", "+test=rowend,retag_wrap,edgesat",
-                 "+test=reset_core", "+test=reset_sample", "+test=reset_fabric", "+test=reset_release",
-                 "+test=registers", "+test=framing", "+test=events", "+test=unload"]
+    "plusargs": ["+test=workload", "+test=single,pair,retag,strong25", "+test=rowend,retag_wrap,edgesat",
+                 "+test=closing_reset,closing_write,ctrl_switch", "+test=reset_core", "+test=reset_sample",
+                 "+test=reset_fabric", "+test=reset_release", "+test=registers", "+test=framing", "+test=events",
+                 "+test=unload"]
   },
   "spec": "doc/plan.rst",
   "model": "model/reacq_model.py",

@@ -6,8 +6,9 @@ limits, errors and mode changes (L), and the budgets (B). A second reading of th
 requirements added the R rows. Each finding below was shown with a failing
 case. The plan carries every fix, and the table names the test or run that covers it. A run named in the
 last column is a run of the top-level testbench unless it says otherwise. Some runs play several
-generated cases in turn (``single``, ``pair`` and ``retag`` in one, ``rowend``, ``retag_wrap`` and
-``edgesat`` in another), and the table names the case.
+generated cases in turn (``single``, ``pair``, ``retag`` and ``strong25`` in one, ``rowend``, ``retag_wrap``
+and ``edgesat`` in another, ``closing_reset``, ``closing_write`` and ``ctrl_switch`` in a third), and the
+table names the case.
 
 ====  ========  =======================================================  ============================================  ==============================
 ID    Severity  Failing case                                             Fix, or reason for none                       Covered by

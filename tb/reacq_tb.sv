@@ -571,7 +571,7 @@ module reacq_tb;
     traffic_running = 0;
   endtask
 
-  // workload, strong25 and the lists single,pair,retag and rowend,retag_wrap,edgesat: each case in turn,
+  // workload and the lists single,pair,retag,strong25 and rowend,retag_wrap,edgesat: each case in turn,
   // always ready, compared with the model, each under its own watchdog
   // checks every report beat, AID_LATE against the case (the race descriptor either way, with the
   // matching expectation), no malformed, dropped or overrun count, and the last block number; for the
@@ -637,6 +637,88 @@ module reacq_tb;
         fail($sformatf("spare share %0.2f%% below 16.0%%", spare));
       if (overruns != 0)
         fail($sformatf("%0d overruns in the workload", overruns));
+    end
+  endtask
+
+  // closing_reset, closing_write and ctrl_switch: an event timed from the completion of block params[10],
+  // with the samples held until it is over; closing_reset asserts the fabric reset for four cycles of
+  // fabric_clk params[12] core cycles after that, in the pass whose epoch closes the dwell, closing_write
+  // writes CTRL at that time with ENABLE 0 and the case's fields, and in the next transfer with
+  // params[11], and ctrl_switch, once the passes over the block have ended, writes CTRL with ENABLE 0,
+  // then params[11] with ENABLE 0, then params[11]
+  // checks every report beat against the model, in which each epoch is combined with CTRL as taken at the
+  // start of its block, and no report after them; the counters and BLOCK; LOADED and the aiding interrupt
+  // after the next block, which unloads the window when it starts with ENABLE low and keeps every window
+  // when ENABLE is set again
+  // does not check an event in an earlier pass of the block, which would abandon the windows after it
+  task automatic run_control_case(input string name);
+    logic [31:0] block;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    longint      complete_cycle;
+    int          event_block;
+    int          delay;
+    int          waits;
+    int          tickets [0:2];
+    int          writes;
+
+    event_block = params[10];
+    written = params[11];
+    delay = params[12];
+    setup_case();
+    u_samples.restart_count();
+    start_phase(0, 0, 0);
+    fork send_case_descriptors(0, 0); join_none
+    u_samples.send_blocks(0, event_block + 1);
+    complete_cycle = core_cycle;
+
+    // the event, in the pass that closes the dwell or once the block is over
+    if (delay > 0) begin
+      repeat (delay) @(posedge core_clk);
+    end else begin
+      do read_reg(BLOCK, block); while (!block[10]);
+      do read_reg(BLOCK, block); while (block[10]);
+      if (block[7:0] != event_block)
+        fail($sformatf("BLOCK %h at the end of the passes over block %0d", block, event_block));
+    end
+    $display("[%0t] case %s: event %0d core cycles after block %0d completed", $time, name,
+             core_cycle - complete_cycle, event_block);
+    if (name == "closing_reset") begin
+      u_ahb.assert_reset();
+      repeat (4) @(posedge fabric_clk);
+      u_ahb.release_reset();
+      expect_reg(CTRL, 0, "CTRL after the fabric reset");
+    end else begin
+      tickets[0] = u_ahb.post_transfer(CTRL, 1, params[2] & ~32'h1, 0);
+      tickets[1] = u_ahb.post_transfer(CTRL, 1, written & ~32'h1, 1);
+      writes = 2;
+      if (written[0]) begin
+        tickets[2] = u_ahb.post_transfer(CTRL, 1, written, 1);
+        writes = 3;
+      end
+      for (int k = 0; k < writes; k++) begin
+        u_ahb.collect(tickets[k], data, error, waits, aborted);
+        if (error || aborted || waits != 0)
+          fail($sformatf("CTRL write %0d of the event: error %b, cut %b, %0d wait states", k, error, aborted, waits));
+      end
+      expect_reg(CTRL, written & 32'h00FF_1F01, "CTRL after the event");
+    end
+
+    // the rest of the case
+    u_samples.send_blocks(event_block + 1, case_blocks - event_block - 1);
+    wait_reports(name);
+    while (!descriptors_done) @(posedge core_clk);
+    drain(block_cycles() + 2000);
+    expect_counters(0, 0, 0, 0);
+    expect_reg(BLOCK, 32'h100 | 32'(case_blocks - 1), "BLOCK");
+    if (written[0]) begin
+      expect_reg(LOADED, case_windows(), "LOADED after ENABLE was set again");
+      expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after ENABLE was set again");
+    end else begin
+      expect_reg(LOADED, 0, "LOADED after a block that starts with ENABLE low");
+      expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after a block that starts with ENABLE low");
     end
   endtask
 
@@ -2321,7 +2403,7 @@ module reacq_tb;
     split_test();
     foreach (case_list[k])
       if (!(case_list[k] inside {"workload", "single", "pair", "strong25", "retag", "rowend", "retag_wrap",
-                                 "edgesat"}))
+                                 "edgesat", "closing_reset", "closing_write", "ctrl_switch"}))
         case_run = 0;
     power_on_reset();
     load_case(case_of(case_list[0]));
@@ -2371,7 +2453,10 @@ module reacq_tb;
         done = 0;
         fork
           begin
-            run_case(case_list[k]);
+            if (case_list[k] inside {"closing_reset", "closing_write", "ctrl_switch"})
+              run_control_case(case_list[k]);
+            else
+              run_case(case_list[k]);
             done = 1;
           end
           #(limit);
