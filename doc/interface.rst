@@ -64,31 +64,40 @@ Source                                 Receiving registers                      
 ``u_ahb_regs.win_enable``              ``u_code_access.g_window[*].u_window_sync.sync_stage``  Each WIN_ENABLE bit is a level with its own two-stage
                                                                                                synchroniser. The windows are independent, so bits that
                                                                                                change together may be seen a cycle apart.
-``u_ahb_regs.held_power_shift``        ``u_code_access.cfg_power_shift``                       POWER_SHIFT may change only while ENABLE is 0, and the core
-                                                                                               loads its copy on the rise of the synchronised ENABLE, two
-                                                                                               core cycles or more after the write. The held value has no
-                                                                                               reset, so a fabric reset leaves it unchanged.
-``u_ahb_regs.held_bin_step``           ``u_code_access.cfg_bin_step``                          As for POWER_SHIFT.
-``u_ahb_regs.access_address``          ``u_code_access.capture_address``                       The slave holds the address of a core access, with no reset,
-                                                                                               from the request until the acknowledge, and the core takes
-                                                                                               it when the synchronised request starts the service.
+``u_ahb_regs.start_power_shift``       ``u_code_access.taken_power_shift``,                    The slave's copy has no reset and changes only with a write
+                                       ``u_sequencer.block_power_shift``                       that sets ENABLE. The core takes it only in the cycle after
+                                                                                               the synchronised ENABLE rises, two core cycles or more after
+                                                                                               that write and before the next one can come.
+``u_ahb_regs.start_bin_step``          ``u_code_access.taken_bin_step``,                       As for POWER_SHIFT.
+                                       ``u_sequencer.block_bin_step``
+``u_ahb_regs.access_address``          ``u_code_access.capture_address``                       The slave holds the address and direction of a core access,
+                                                                                               with no reset, from the request until the next access, and
+                                                                                               the core takes them when the synchronised request starts the
+                                                                                               service.
+``u_ahb_regs.access_write``            ``u_code_access.capture_write``                         As for the address.
 ``u_ahb_regs.access_write_data``       ``u_code_access.host_write_data``                       As for the address.
-``u_ahb_regs.access_write``            ``u_code_access.capture_write``                         Held with the address, but cleared by a fabric reset. A
-                                                                                               request that the core starts as the reset arrives is then
-                                                                                               served as the write or as a read, which changes nothing, and
-                                                                                               either is allowed for an access that meets the reset (Reset
-                                                                                               of one domain alone).
-``u_code_access.request_toggle``       ``u_code_access.u_request_sync.sync_stage``             The request toggle changes once an access and has a two-
-                                                                                               stage synchroniser. The address, data and direction that it
-                                                                                               qualifies are held until the acknowledge.
-``u_code_access.ack_toggle``           ``u_code_access.u_ack_sync.sync_stage``                 The acknowledge toggle has a two-stage synchroniser.
+``u_code_access.request_toggle``       ``u_code_access.u_request_sync.sync_stage``             The request toggle changes once an access and passes three
+                                                                                               stages before it can start a service. A fabric reset clears
+                                                                                               it at once and the core's half of the handshake two core
+                                                                                               edges later, so the clear is never taken as a request.
+``u_code_access.ack_toggle``           ``u_code_access.u_ack_sync.sync_stage``                 The acknowledge toggle has a two-stage synchroniser, and the
+                                                                                               slave sees it only through ``access_done``, one register
+                                                                                               later. A core reset clears it at once and the fabric half
+                                                                                               two fabric edges later, so the clear never completes an
+                                                                                               access.
 ``u_code_access.response``             ``u_code_access.access_read_data``                      The response has no reset and is steady from the acknowledge
                                                                                                until the next request. The slave loads it only in the cycle
                                                                                                in which the synchronised acknowledge matches its request.
 ``u_code_access.event_toggle``         ``u_code_access.g_event[*].u_event_sync.sync_stage``    Each event toggle is held for eight core cycles, more than
-                                                                                               two fabric cycles, and has a two-stage synchroniser.
-``u_sample_writer.sample_block_gray``  ``u_sequencer.u_gray_sync0.sync_stage``,                The block count is a 2-bit Gray code, so one bit changes at
-                                       ``u_sequencer.u_gray_sync1.sync_stage``                 each block, and each bit has a two-stage synchroniser.
+                                                                                               two fabric cycles, and has a two-stage synchroniser, and the
+                                                                                               slave sees an event one register later. A core reset clears
+                                                                                               the toggle at once and the fabric half two fabric edges
+                                                                                               later, so the clear sets no interrupt.
+``u_sample_writer.sample_block_gray``  ``u_sequencer.u_gray_sync0.sync_stage``,                The block count is a 2-bit Gray code with a two-stage
+                                       ``u_sequencer.u_gray_sync1.sync_stage``                 synchroniser on each bit, so one bit changes at each block,
+                                                                                               and ``block_done`` follows one register later. A sample
+                                                                                               reset clears the count at once and the core's half two core
+                                                                                               edges later, so the clear counts no block.
 =====================================  ======================================================  ============================================================
 
 Ports

@@ -28,6 +28,7 @@ memory_map
 delete -input w:test_mode w:scan_en
 connect -set test_mode 1'b0
 connect -set scan_en 1'b0
+opt_clean
 opt_expr
 opt_clean
 write_json $::env(RESETS_OUT)
