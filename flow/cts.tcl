@@ -261,6 +261,51 @@ foreach stage [lreverse $stages] {
 }
 estimate_parasitics -placement
 
+# One root pad moves the mean by about 0.11 ns, and a buffer size by 0.02 to 0.03 ns, against a window of
+# 0.1 ns that routing then shifts, so the mean is trimmed by the best single change, in turn, of one more
+# buffer at the root or another size for a root buffer.
+set clock_trim_tolerance 0.01
+proc trim_root {port location sinks target} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 6 && abs([late_mean $sinks] - $target) > $::clock_trim_tolerance} {incr round} {
+    set best [list [expr {abs([late_mean $sinks] - $target)}] none {}]
+    foreach cell [concat $::trunk_pad $::clock_fine_pads] {
+      set net [[[$block findBTerm $port] getNet] getName]
+      insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name ${port}_trim_$round -net_name ${port}_trim_${round}_net
+      estimate_parasitics -placement
+      set miss [expr {abs([late_mean $sinks] - $target)}]
+      if {$miss < [lindex $best 0] - 0.002} { set best [list $miss add $cell] }
+      set pad [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
+      if {[llength $pad] != 1 || ![string match ${port}_trim_$round* [get_full_name $pad]]} { error "$port: the trial pad on $net is not alone" }
+      remove_buffers $pad
+      estimate_parasitics -placement
+    }
+    foreach pad [get_cells -quiet "${port}_pad_* ${port}_trim_*"] {
+      set size [get_property [get_lib_cells -of_objects $pad] name]
+      if {$size ni [concat $::trunk_pad $::clock_fine_pads]} continue
+      foreach cell [concat $::trunk_pad $::clock_fine_pads] {
+        if {$cell eq $size} continue
+        replace_cell $pad $cell
+        estimate_parasitics -placement
+        set miss [expr {abs([late_mean $sinks] - $target)}]
+        if {$miss < [lindex $best 0] - 0.002} { set best [list $miss resize [list [get_full_name $pad] $cell]] }
+      }
+      replace_cell $pad $size
+      estimate_parasitics -placement
+    }
+    lassign $best miss move what
+    if {$move eq "none"} break
+    if {$move eq "add"} {
+      set net [[[$block findBTerm $port] getNet] getName]
+      insert_buffer -net $net -buffer_cell $what -location $location -buffer_name ${port}_trim_$round -net_name ${port}_trim_${round}_net
+    } else {
+      replace_cell [get_cells [lindex $what 0]] [lindex $what 1]
+    }
+    estimate_parasitics -placement
+    puts [format "%s: trim %s %s, mean %.3f ns" $port $move $what [late_mean $sinks]]
+  }
+}
+
 # delay at the root of a tree, up to the insertion that the neighbours are balanced to
 # a delay cell goes in while the shortfall exceeds its own delay, a buffer for the rest, and a pad that leaves
 # the mean further from the target than it was comes out again
@@ -300,6 +345,7 @@ proc pad_root {port net location} {
     estimate_parasitics -placement
     puts [format "%s: last pad on %s" $port [lindex $best 1]]
   }
+  trim_root $port $location $sinks $target
   puts [format "%s: %d cells at the root, mean insertion %.3f ns over %d sinks" $port $count [late_mean $sinks] [llength $sinks]]
   if {abs([late_mean $sinks] - $target) > $::gate_tolerance} {
     puts [format "%s: mean insertion %.3f ns, off the %.2f ns target by more than %.2f ns" $port [late_mean $sinks] $target $::gate_tolerance]
