@@ -64,6 +64,39 @@ foreach cell [clock_leaves] {
     [lindex $clock_buffer_sizes $size] [lindex $clock_buffer_sizes [expr {$size + 1}]]]
 }
 puts "clock slew: [dict size $resize] leaves over [format %.3f $slew_limit] ns at the slow corner"
+
+# Data drivers that the routed wires leave over Liberty's slew limit, held 12% tighter for sign-off's
+# capacitance, take the next drive strength of their function. In one build a nor2_1 drove 213 fF of
+# spread repair buffers at 2.69 ns, over the limit of 2.51 ns, and the path through it missed setup by
+# 0.17 ns at sign-off while the flow's extraction read +0.17 ns.
+set data_slew_limit 2.507
+set data_limit [expr {$data_slew_limit / $clock_slow_capacitance_scale}]
+set strengths {1 2 4 8 16}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {[dict exists $resize $name]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [sta::is_clock $pin]} continue
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= $data_limit} continue
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> function strength]} continue
+  set stronger ""
+  foreach next [lrange $strengths [expr {[lsearch $strengths $strength] + 1}] end] {
+    if {[llength [get_lib_cells -quiet */${function}_$next]]} { set stronger ${function}_$next; break }
+  }
+  if {$stronger eq ""} {
+    puts [format "data slew: %s (%s) at %.3f ns has no stronger size" $name $master $worst]
+    continue
+  }
+  dict set resize $name $stronger
+  puts [format "data slew: %s %.3f ns, %s to %s" $name $worst $master $stronger]
+}
+puts "data slew: [format %.3f $data_limit] ns at the slow corner"
 if {![dict size $resize]} {
   write_db $build/slew.odb
   exit
@@ -94,7 +127,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "clock slew: [dict size $resize] leaves resized, [dict size $touched] nets routed again"
+puts "clock slew: [dict size $resize] cells resized, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build/slew_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
