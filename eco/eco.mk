@@ -81,8 +81,8 @@ handoff: $(B)/final.gds $(B)/views/reacq.lef $(E)/final.gds $(E)/views/reacq.lef
 	ls -l $(HANDOFF)/*
 
 # the ECO's functional set at the slow corner, with a port name misspelt in its SDC and with the core clock's
-# arrival 0.1 ns late on its input delays, where the report input path is the worst; both must fail, as must
-# the generator on a command that it does not carry
+# arrival 0.1 ns late on its input delays, which moves the slack of every endpoint that a core input reaches
+# first; both must fail, as must the generator on a command that it does not carry
 handoff_bad := $(HANDOFF)/bad
 handoff-bad:
 	rm -rf $(handoff_bad)
@@ -106,5 +106,5 @@ handoff-bad:
 	  then exit 1; fi; \
 	done
 	grep -q "^FAIL reacq_eco func slow: .*rpt_redy.* not found" $(handoff_bad)/misspelt_port.txt
-	grep -q "^FAIL reacq_eco func slow: setup differs from sign-off" $(handoff_bad)/wrong_arrival.txt
+	grep -q "^FAIL reacq_eco func slow: [0-9]* endpoint slacks differ from sign-off" $(handoff_bad)/wrong_arrival.txt
 	! grep -q "^FAIL .*not found" $(handoff_bad)/wrong_arrival.txt

@@ -43,6 +43,59 @@ def figure(figures, side, mode, corner):
     return figures[names[0]], names[0][len(f"{side}_slack_{mode}_"):-len("_ns")]
 
 
+def endpoint_slacks(rows):
+    slacks = {}
+    for side, end, value in rows:
+        key = (side, end)
+        slacks[key] = min(float(value), slacks.get(key, float("inf")))
+    return slacks
+
+
+def signoff_endpoints(path):
+    # sign-off's slack rows: side, check role, port flag, slack, endpoint, startpoint
+    rows = []
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack":
+                if len(fields) != 7:
+                    raise RuntimeError(f"unreadable slack row in {path}: {line.strip()}")
+                rows.append((fields[1], fields[5], fields[4]))
+    if not rows:
+        raise RuntimeError(f"no slack rows in {path}")
+    return endpoint_slacks(rows)
+
+
+def plain_endpoints(path):
+    rows = []
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[0] not in ("max", "min"):
+                raise RuntimeError(f"unreadable line in {path}: {line.strip()}")
+            rows.append(tuple(fields))
+    if not rows:
+        raise RuntimeError(f"no endpoints in {path}")
+    return endpoint_slacks(rows)
+
+
+def compare_endpoints(result, ours, theirs):
+    only_ours = sorted(set(ours) - set(theirs))
+    only_theirs = sorted(set(theirs) - set(ours))
+    apart = sorted(((abs(ours[key] - theirs[key]), key) for key in set(ours) & set(theirs)
+                    if abs(ours[key] - theirs[key]) > LIMIT_NS), reverse=True)
+    result["endpoints"] = len(set(ours) | set(theirs))
+    result["apart"] = len(apart) + len(only_ours) + len(only_theirs)
+    if only_ours:
+        result["problems"].append(f"{len(only_ours)} endpoints timed here but not by sign-off, first {only_ours[0][1]} ({only_ours[0][0]})")
+    if only_theirs:
+        result["problems"].append(f"{len(only_theirs)} endpoints timed by sign-off but not here, first {only_theirs[0][1]} ({only_theirs[0][0]})")
+    if apart:
+        difference, (side, end) = apart[0]
+        result["problems"].append(f"{len(apart)} endpoint slacks differ from sign-off by more than {LIMIT_NS * 1000:.0f} ps, "
+                                  f"most at {end} ({side}, {difference * 1000:.1f} ps)")
+
+
 def run(args, revision, report, mode, corner):
     result = {"revision": revision, "mode": mode, "corner": corner, "problems": []}
     try:
@@ -50,6 +103,7 @@ def run(args, revision, report, mode, corner):
             figures = json.load(file)["figures"]
         result["signoff_setup"], full = figure(figures, "setup", mode, corner)
         result["signoff_hold"], _ = figure(figures, "hold", mode, corner)
+        signoff_ends = signoff_endpoints(os.path.join(os.path.dirname(report), "timing", mode, full, "sta.tsv"))
         folder = os.path.join(args.handoff, revision)
         libs = [only(os.path.join(args.cell_libs, f"sg13g2_stdcell_{full}.lib"))]
         libs += [only(os.path.join(args.sram_libs, f"{macro}_{corner}_*.lib")) for macro in args.macros]
@@ -90,6 +144,10 @@ def run(args, revision, report, mode, corner):
         result["problems"].append(f"sta exited with {done.returncode}")
     if "plain sta: done" not in done.stdout:
         result["problems"].append("sta stopped before the slacks")
+    try:
+        compare_endpoints(result, plain_endpoints(os.path.join(args.logs, f"{revision}_{mode}_{corner}.ends.tsv")), signoff_ends)
+    except (OSError, RuntimeError) as error:
+        result["problems"].append(str(error))
     for side in ("setup", "hold"):
         if side not in result:
             result["problems"].append(f"no worst {side} slack in {log}")
@@ -118,15 +176,17 @@ def main():
         results = list(pool.map(lambda job: run(args, *job), jobs))
 
     lines = [
-        f"Worst slack in ns, hand-off (plain sta) / sign-off / difference in ps; limit {LIMIT_NS * 1000:.0f} ps",
+        f"Worst slack in ns, hand-off (plain sta) / sign-off / difference in ps, and endpoints whose slack lies over the "
+        f"limit from sign-off's or that only one side times; limit {LIMIT_NS * 1000:.0f} ps",
         f"cell libraries: {args.cell_libs}",
         "",
-        f"{'revision':<10} {'mode':<6} {'corner':<7} {'setup':>9} {'sign-off':>9} {'ps':>8}   {'hold':>9} {'sign-off':>9} {'ps':>8}   verdict",
+        f"{'revision':<10} {'mode':<6} {'corner':<7} {'setup':>9} {'sign-off':>9} {'ps':>8}   {'hold':>9} {'sign-off':>9} {'ps':>8}   "
+        f"{'endpoints':>9} {'apart':>6}   verdict",
     ]
     for result in results:
         verdict = "FAIL" if result["problems"] else "PASS"
         lines.append(f"{result['revision']:<10} {result['mode']:<6} {result['corner']:<7} {cell(result, 'setup')}   "
-                     f"{cell(result, 'hold')}   {verdict}")
+                     f"{cell(result, 'hold')}   {result.get('endpoints', '-'):>9} {result.get('apart', '-'):>6}   {verdict}")
     failed = [result for result in results if result["problems"]]
     if failed:
         lines.append("")

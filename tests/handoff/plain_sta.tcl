@@ -49,4 +49,13 @@ report_worst_slack -max -digits 6
 report_worst_slack -min -digits 6
 report_checks -path_delay max -format full_clock_expanded -digits 4 > $::env(PLAIN_REPORTS).setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 4 > $::env(PLAIN_REPORTS).hold.rpt
+
+# worst path to every endpoint, as sign-off lists them
+set file [open $::env(PLAIN_REPORTS).ends.tsv w]
+foreach side {max min} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 10000000] {
+    puts $file [join [list $side [get_full_name [get_property $end endpoint]] [format %.6f [get_property $end slack]]] \t]
+  }
+}
+close $file
 puts "plain sta: done"
