@@ -1,6 +1,10 @@
 Runs
 ====
 
+Release 1.2 (release-1.2.rst) repairs the combiner's POWER_SHIFT and BIN_STEP and the reset crossings. Its
+base, built at d210352, fails sign-off on one data net whose slew the routed-base step now repairs, as
+tried on a copy of that build; the report-pin ECO, the release bars and the hand-off had not finished.
+
 Release 1.1 (release-1.1.rst) cuts the power in the workload from 40.08 mW to 23.21 mW. Its RTL adds
 clock gates to the register groups that the power census of release 1.0.1 (power-census.rst) found
 mostly idle, and is proved equal to release 1.0.1's RTL. The release 1.0 RTL freeze (a6da388) held up to
@@ -66,4 +70,8 @@ release 1.1, report-   ECO on the routed      +0.322      0          +0.046     
 pin ECO (same build)   base, GDS, full
                        sign-off, PASS,
                        --release PASS
+release 1.2, base      make signoff, resumed  -0.166      -0.317     +0.047      0         0           1,062,003     release-1.2.rst
+(91888fe, d210352)     after the clock trim:
+                       GDS, sign-off FAIL
+                       (slack, electrical)
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================

@@ -9,6 +9,22 @@ ships in two revisions: the base, and the report-pin ECO, which moves the report
 
 ![Routed base of release 1.1](runs/release-1.1.png)
 
+**Release 1.2, not signed off.** The RTL at this commit repairs two faults of release 1.1. Every closed
+epoch now carries POWER_SHIFT and BIN_STEP as its block took them, from the values written with the write
+that sets ENABLE, so an epoch combined after ENABLE falls or after a fabric reset keeps its own values.
+Each domain's half of a crossing is cleared by another domain's reset on its own clock edge, through
+`rtl/reset_link.sv`, and the interface lists every remaining reset crossing with its reason, which
+`make reset-crossings` checks. The base was built at `d210352` (from an empty folder to placement at
+`91888fe`, then by the same make call, reusing those stages by content, from the clock stage on) and
+fails sign-off on one net: `SIGNOFF FAIL reacq (not signed off): 27 passed; failed: slack, electrical`.
+A `sg13g2_nor2_1` drives 213 fF at 2.69 ns of slew, and three paths through it miss setup by up to
+0.166 ns at the slow corner. The routed-base step now sizes such drivers up; tried on a copy of that
+build it clears both checks (runs/release-1.2.rst), and the base has not been built again with it. The
+report-pin ECO, its sign-off, the extra DRC rules, the release bars and the hand-off of release 1.2 had
+not finished. Sign-off's arrivals on that base put the sample clock (2.786 ns) and the fabric clock
+(2.752 ns) above the 2.65 to 2.75 ns window. Until release 1.2 signs off, the tables below give release
+1.1's figures, built from release 1.1's RTL.
+
 **Release 1.1** cuts the power in the workload from 40.08 mW to 23.21 mW at the typical corner, with the
 function of release 1.0.1 and its outline, macro places, pins, power grid and scan chains. The clock
 leaves stand on the smallest buffer that holds 0.2 ns of slew at the slow corner, 52 more clock gates
@@ -26,7 +42,7 @@ gained one squarer bit (`3e76a15`) while the run went on, before that proof ran.
 from that build. A single make call on an empty folder at the final commit has not been run.
 
 **Both revisions are signed off in the build:** `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS
-reacq_eco: 30 passed`, with `signoff/pending` empty and the power goal (at most 32.0 mW) among the goals.
+reacq_eco: 30 passed`, with the list of open items empty and the power goal (at most 32.0 mW) among the goals.
 The release bars on the same build: `SIGNOFF PASS reacq: 30 passed` and `SIGNOFF PASS reacq_eco: 31 passed`. The kit's extra DRC
 rules, in configurations of their own: `PASS drc 3 of 3 items passed` on the base's GDS (3,396 s) and
 on the ECO's (3,037 s). Every project check passed except one: the clock check fails on the fabric clock, whose
@@ -36,8 +52,9 @@ fails on one of its three cases (see Status).
 
 ## Base: targets and results
 
-Every figure comes from the release 1.1 build (runs/release-1.1.rst) at commit `8c13c06`, except the size
-row's first figure, which comes from the first synthesis. Release 1.0.1's figure follows where it changed.
+Every figure comes from the release 1.1 build (runs/release-1.1.rst) at commit `8c13c06`, on release
+1.1's RTL, except the size row's first figure, which comes from the first synthesis. Release 1.0.1's
+figure follows where it changed. The release 1.2 base's figures are in runs/release-1.2.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -116,7 +133,15 @@ exactly those 8 bits different.
 
 ## Status
 
-Closed: the specification and its review table, the reference model and its cases, the RTL with its
+Release 1.2 at this commit: closed are the repair of the combiner's POWER_SHIFT and BIN_STEP with the
+bench run that fails on release 1.1's RTL and passes on this one, the reset links with the interface's
+table of reset crossings and its check (in CI, with its bad input, release 1.1's RTL), the gating proof
+against release 1.0.1 with the repair ported, and the specification's ten gaps and epoch bound. Open:
+the base's sign-off (one net, above), the report-pin ECO, the extra DRC rules, the release bars and the
+hand-off of release 1.2, the sample and fabric clock arrivals on its base, and the hand-off check's new
+per-endpoint comparison, which has not run yet. `tb/pending` holds no row of this project's.
+
+Release 1.1. Closed: the specification and its review table, the reference model and its cases, the RTL with its
 clock gating and the proof against release 1.0.1, the testbench with every run passing, coverage and
 mutants at their targets, the constraints of both modes, scan with its shift simulation, three clock
 trees within their slew and fanout limits, routing with no violation, overflow or antenna, the hold ECO
@@ -130,7 +155,8 @@ Open or thin, none on the pending list (no sign-off limit covers them):
   stage (2.726 ns by the check there), and routing added 0.05 ns, as it added 0.09 ns in release 1.0.1;
   the pad was not moved in this release;
 - release 1.1 comes from one build in which the make call ran twice (before and after the clock slew
-  step), not from one call on an empty folder;
+  step), not from one call on an empty folder, and so does the release 1.2 base (before and after the
+  clock stage's trim);
 - the core tree holds 3,650 cells, of which 989 `sg13g2_buf_8` level buffers and most of the 2,392
   `buf_2` leaves stand in gated branches that the tree builder spread over sparse sinks; they draw little
   in the workload, but they are far more than the estimate of about 1,400;
@@ -141,10 +167,11 @@ Open or thin, none on the pending list (no sign-off limit covers them):
 - the flow, the views and the project's clock and port checks use the kit's cell Liberty (revision 0.1.4),
   and sign-off and the hand-off check the flow platform's copy (revision 0.1.3);
 - the hold ECO stops at its round limit of three, not on a clean round;
-- the plain-`sta` check of the hand-off compares the worst slack of each mode and corner only, and in
+- the plain-`sta` check of the hand-off compared the worst slack of each mode and corner only, and in
   release 1.1 that is an internal path (`cfg_enable` to `epoch_end`), so its bad input with the core
-  clock's arrival 0.1 ns late on the input delays no longer changes the worst slack and passes:
-  `make handoff-bad` fails on that case, a listed miss until the check compares port paths;
+  clock's arrival 0.1 ns late on the input delays did not change the worst slack and passed:
+  `make handoff-bad` failed on that case in release 1.1; the check now also compares every endpoint's
+  slack with sign-off's, which has not run yet;
 - the `reset_release` run keeps every release more than 1 ns from a clock edge;
 - `flow/hold_correlation.tcl` also times scan data pins in functional mode;
 - the kit's density rules were not checked on either GDS; the GDS holds filler cells but no metal or
