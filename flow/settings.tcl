@@ -77,8 +77,10 @@ set cts_buffer_distance 400
 set cts_macro_cluster_size 2
 set cts_macro_cluster_diameter 300
 set clock_insertion 2.70
-# routing has added 0.05 to 0.09 ns to the fabric tree after its pads, so its pads aim that much lower
-set clock_route_allowance {fabric_clk 0.06}
+# what routing and extraction add to each tree's mean insertion after the clock stage's pads, so the pads aim
+# that much lower: on the release 1.2 base the routed clock check read core 2.694, sample 2.784 and fabric
+# 2.752 ns against the clock stage's 2.708, 2.696 and 2.641 (fabric aimed at 2.64)
+set clock_route_allowance {sample_clk 0.09 fabric_clk 0.11}
 set gate_tolerance 0.05
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 300.0
