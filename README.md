@@ -181,7 +181,7 @@ Open or thin, none on the pending list (no sign-off limit covers them):
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, the proof of the `pick` mutant, the gating proof and the reset crossing check with their bad inputs, synthesis to global placement with its checks, floorplan check and `signoff --early` |
+| `make ci` | the test command: model tests, case check, `signoff --only lock,design,bench,coverage,mutants`, four-state check, the testbench at 32 taps, the proof of the `pick` mutant, the gating proof and the reset crossing check with their bad inputs, synthesis to global placement with its checks, floorplan check and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, scan, global and detailed placement, into `build/flow/` |
 | `make route eco gds views` | clock trees, routing, the hold ECO on the extracted block, fill, GDS and the hand-off views |
 | `make eco-gds eco-views` | the report-pin ECO on the routed base, into `build/flow/reacq_eco/` |
@@ -191,6 +191,7 @@ Open or thin, none on the pending list (no sign-off limit covers them):
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gating-equiv` | proves the clock-gated RTL equal to release 1.0.1's with the ported repair, each gate as a load enable |
 | `make reset-crossings` | lists every register that takes data or an enable from a register of another reset, and fails on one that the interface's table of reset crossings leaves out |
+| `make bench-taps32` | every testbench run that sign-off makes, with TAPS at 32 and the cases that the model writes for 32 taps. `make bench-taps32-bad` must see release 1.1 fail the closing cases |
 | `make power-census` | power by group, unit and clock level as sign-off computes `power_mw`, on a signed-off build (`CENSUS_SIGNOFF`, `CENSUS_DB`) |
 | `python3 flow/enable_census.py --out DIR` | register groups by shared load enable and the share of workload cycles in which each enable is high |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
