@@ -39,9 +39,11 @@ $(B)/eco.odb: $(B)/eco.stamp | $(B)/route.odb
 	done
 
 # clock leaves that routing left over the slew target are sized up on the routed database before finishing
-$(B)/final.stamp: $(B)/eco.stamp flow/clock_slew_eco.tcl flow/finish.tcl FORCE
+# and each tree's root pads are resized to bring its mean insertion, read on the hold ECO's extraction, to the target
+$(B)/final.stamp: $(B)/eco.stamp flow/clock_trim.tcl constraints/func.sdc flow/clock_slew_eco.tcl flow/finish.tcl FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp | $(B)/eco.odb
+	$(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(B)/clock_trim.log
 	$(OPENROAD) flow/clock_slew_eco.tcl 2>&1 | tee $(B)/clock_slew.log
 	FINISH_FROM=slew $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/finish.log
 

@@ -97,6 +97,14 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   puts [format "data slew: %s %.3f ns, %s to %s" $name $worst $master $stronger]
 }
 puts "data slew: [format %.3f $data_limit] ns at the slow corner"
+
+# root pads that the root trim resized to bring each clock's routed mean insertion to its target
+source $build/clock_trim_sizes.tcl
+dict for {name master} $clock_trim_sizes {
+  if {[dict exists $resize $name]} { error "$name: resized both for slew and for the root trim" }
+  dict set resize $name $master
+  puts "clock trim: $name to $master"
+}
 if {![dict size $resize]} {
   write_db $build/slew.odb
   exit

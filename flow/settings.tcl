@@ -78,9 +78,11 @@ set cts_macro_cluster_size 2
 set cts_macro_cluster_diameter 300
 set clock_insertion 2.70
 # what routing and extraction add to each tree's mean insertion after the clock stage's pads, so the pads aim
-# that much lower: on the release 1.2 base the routed clock check read core 2.694, sample 2.784 and fabric
-# 2.752 ns against the clock stage's 2.708, 2.696 and 2.641 (fabric aimed at 2.64)
-set clock_route_allowance {sample_clk 0.09 fabric_clk 0.11}
+# that much lower: from the clock stage to the routed database the sample tree gained 0.09 and 0.22 ns and the
+# fabric tree 0.11 and 0.04 ns in two builds, so these are midway, and the routed-base step trims the rest
+set clock_route_allowance {sample_clk 0.15 fabric_clk 0.08}
+# the routed-base step's root trim stops within this of the insertion target
+set clock_routed_tolerance 0.015
 set gate_tolerance 0.05
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 300.0
