@@ -92,7 +92,7 @@ eco-signoff-command: $(E)/final.gds $(E)/views/reacq.lef $(E)/east.png | signoff
 	  && signoff run signoff/reacq_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(FAILED)
 
 base-checks: $(B)/final.odb $(B)/views/reacq.lef
-	$(MAKE) clock-check CLOCK_DB=$(B)/cts.odb CHECKS_BUILD=build/checks/base_cts || touch $(FAILED)
+	$(MAKE) clock-check CLOCK_DB=$(B)/cts.odb CHECKS_BUILD=build/checks/base_cts CHECK_ROUTE_ALLOWANCE=1 || touch $(FAILED)
 	$(MAKE) clock-check CLOCK_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \
 	  || touch $(FAILED)
 	$(MAKE) clock-check-late CLOCK_DB=$(B)/final.odb CHECK_SPEF=$(B)/views/reacq_slow.spef CHECKS_BUILD=build/checks/base \

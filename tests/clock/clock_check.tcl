@@ -9,6 +9,18 @@ set clock_port [setting CHECK_CLOCK_PORT core_clk]
 set insertion_low [setting CHECK_INSERTION_LOW 2.65]
 set insertion_high [setting CHECK_INSERTION_HIGH 2.75]
 set skew_limit [setting CHECK_SKEW_LIMIT 0.6]
+# on the clock stage's database a tree aims below the window by what routing is expected to add
+# (clock_route_allowance in the flow's settings), and the routed-base step's root trim sets the arrival on
+# the extracted database, so with CHECK_ROUTE_ALLOWANCE=1 the insertion is reported against the window moved
+# down by the allowance and not judged; sinks, the built tree and skew are judged as on the routed database
+set judge_insertion 1
+if {[setting CHECK_ROUTE_ALLOWANCE 0]} {
+  set judge_insertion 0
+  set allowance [expr {[dict exists $clock_route_allowance $clock_port] ? [dict get $clock_route_allowance $clock_port] : 0.0}]
+  set insertion_low [expr {$insertion_low - $allowance}]
+  set insertion_high [expr {$insertion_high - $allowance}]
+  puts [format "clock stage: window moved down by the routing allowance of %.3f ns, insertion not judged" $allowance]
+}
 
 # slow corner alone
 define_corners slow
@@ -104,11 +116,17 @@ proc verdict {ok text} {
 verdict [expr {[llength $sinks] > 0 && $unclocked == 0}] "sinks with a clock arrival: [llength $arrivals] of [llength $sinks]"
 
 # a sink on the port's own net means that no tree was built, and the figures below are only the port net's
+# an antenna diode on the port net has no output, so it is neither a sink nor a gate
 set direct 0
+set port_diodes 0
 foreach pin $first_loads {
+  if {![llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]} {
+    incr port_diodes
+    continue
+  }
   if {!([lib_cell_is $pin is_buffer] || [lib_cell_is $pin is_inverter])} { incr direct }
 }
-verdict [expr {$tree_cells > 0 && $direct == 0}] "clock tree built: $direct sinks or gates on the $clock_port port net"
+verdict [expr {$tree_cells > 0 && $direct == 0}] "clock tree built: $direct sinks or gates on the $clock_port port net ($port_diodes loads without an output)"
 
 if {[llength $arrivals]} {
   set times [lmap entry $arrivals { lindex $entry 0 }]
@@ -116,9 +134,13 @@ if {[llength $arrivals]} {
   set latest [lindex $times end]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set skew [expr {$latest - $earliest}]
-  verdict [expr {$mean >= $insertion_low && $mean <= $insertion_high}] \
-    [format "insertion delay %.3f ns mean, %.3f to %.3f ns over the sinks, limits %.3f to %.3f ns" \
-      $mean $earliest $latest $insertion_low $insertion_high]
+  set text [format "insertion delay %.3f ns mean, %.3f to %.3f ns over the sinks, limits %.3f to %.3f ns" \
+    $mean $earliest $latest $insertion_low $insertion_high]
+  if {$judge_insertion} {
+    verdict [expr {$mean >= $insertion_low && $mean <= $insertion_high}] $text
+  } else {
+    puts "[expr {$mean >= $insertion_low && $mean <= $insertion_high ? "within" : "outside"}] (not judged) $text"
+  }
   verdict [expr {$skew <= $skew_limit}] [format "skew %.3f ns, limit %.3f ns" $skew $skew_limit]
   puts [format "derated spread, earliest early to latest late arrival: %.3f ns, not judged" \
     [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}]]
