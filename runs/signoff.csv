@@ -1,34 +1,34 @@
 name,figure,value
-reacq,bench_cycles,592016
+reacq,bench_cycles,592021
 reacq,bench_overruns,0
 reacq,bench_spare_pct,16.38
-reacq,cell_area_um2,1.05823e+06
+reacq,cell_area_um2,1.06138e+06
 reacq,core_area_um2,3.55881e+06
 reacq,die_area_um2,3.67106e+06
-reacq,excepted_endpoints,3650
+reacq,excepted_endpoints,6703
 reacq,exceptions,21
-reacq,hold_slack_ns,0.046159
+reacq,hold_slack_ns,0.036556
 reacq,max_delays_ns,66.02
 reacq,period_ns,8.51
-reacq,power_mw,23.2054
-reacq,setup_slack_ns,0.322407
-reacq,synth_cells,51621
-reacq,timed_endpoints,43301
-reacq,wire_length_um,3.50764e+06
-reacq_eco,bench_cycles,592016
+reacq,power_mw,23.1304
+reacq,setup_slack_ns,0.515646
+reacq,synth_cells,51711
+reacq,timed_endpoints,43689
+reacq,wire_length_um,3.55422e+06
+reacq_eco,bench_cycles,592021
 reacq_eco,bench_overruns,0
 reacq_eco,bench_spare_pct,16.38
-reacq_eco,cell_area_um2,1.05903e+06
-reacq_eco,cells_disturbed,258
+reacq_eco,cell_area_um2,1.06195e+06
+reacq_eco,cells_disturbed,163
 reacq_eco,core_area_um2,3.55881e+06
 reacq_eco,die_area_um2,3.67106e+06
-reacq_eco,excepted_endpoints,3650
+reacq_eco,excepted_endpoints,6703
 reacq_eco,exceptions,13
-reacq_eco,hold_slack_ns,0.046445
+reacq_eco,hold_slack_ns,0.036556
 reacq_eco,max_delays_ns,66.02
 reacq_eco,period_ns,8.51
-reacq_eco,power_mw,23.2186
-reacq_eco,setup_slack_ns,0.322407
-reacq_eco,synth_cells,51621
-reacq_eco,timed_endpoints,43301
-reacq_eco,wire_length_um,3.55315e+06
+reacq_eco,power_mw,23.1397
+reacq_eco,setup_slack_ns,0.491593
+reacq_eco,synth_cells,51711
+reacq_eco,timed_endpoints,43689
+reacq_eco,wire_length_um,3.59944e+06

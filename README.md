@@ -9,21 +9,31 @@ ships in two revisions: the base, and the report-pin ECO, which moves the report
 
 ![Routed base of release 1.1](runs/release-1.1.png)
 
-**Release 1.2, not signed off.** The RTL at this commit repairs two faults of release 1.1. Every closed
-epoch now carries POWER_SHIFT and BIN_STEP as its block took them, from the values written with the write
-that sets ENABLE, so an epoch combined after ENABLE falls or after a fabric reset keeps its own values.
-Each domain's half of a crossing is cleared by another domain's reset on its own clock edge, through
-`rtl/reset_link.sv`, and the interface lists every remaining reset crossing with its reason, which
-`make reset-crossings` checks. The base was built at `d210352` (from an empty folder to placement at
-`91888fe`, then by the same make call, reusing those stages by content, from the clock stage on) and
-fails sign-off on one net: `SIGNOFF FAIL reacq (not signed off): 27 passed; failed: slack, electrical`.
-A `sg13g2_nor2_1` drives 213 fF at 2.69 ns of slew, and three paths through it miss setup by up to
-0.166 ns at the slow corner. The routed-base step now sizes such drivers up; tried on a copy of that
-build it clears both checks (runs/release-1.2.rst), and the base has not been built again with it. The
-report-pin ECO, its sign-off, the extra DRC rules, the release bars and the hand-off of release 1.2 had
-not finished. Sign-off's arrivals on that base put the sample clock (2.786 ns) and the fabric clock
-(2.752 ns) above the 2.65 to 2.75 ns window. Until release 1.2 signs off, the tables below give release
-1.1's figures, built from release 1.1's RTL.
+**Release 1.2: both revisions SIGNOFF PASS in the build; release bars and hand-off not finished.** The RTL
+repairs two faults of release 1.1. Every closed epoch carries POWER_SHIFT and BIN_STEP as its block took
+them, from the values written with the write that sets ENABLE, so an epoch combined after ENABLE falls or
+after a fabric reset keeps its own values (bench runs at 24 taps in sign-off and at 32 taps by
+`make bench-taps32`). Each domain's half of a crossing is cleared by another domain's reset on its own
+clock edge, through `rtl/reset_link.sv`, and the interface lists every remaining reset crossing with its
+reason, which `make reset-crossings` checks.
+
+One `make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of `0f09a27` with an empty build
+folder built both revisions from synthesis in 2 h 5 min (06:31 to 08:37 for the base to its views) and gave
+`SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS reacq_eco: 30 passed`; the kit's extra DRC rules passed
+on both GDS files (`1 passed`, drc, in their own configurations); the combiner proofs passed (27 of 27 on
+each revision). Figures of that run (runs/signoff.csv): setup +0.516 ns (base) and +0.492 ns (ECO), hold
++0.037 ns, power 23.13 mW (base) and 23.14 mW (ECO), ECO disturbance bound 1,688 of 56,287 instances.
+The routed-base step now trims each clock's root on the extracted database (`flow/clock_trim.tcl`): the
+clock check on the routed base reads core 2.701 ns, sample 2.705 ns and fabric 2.713 ns, all within 2.65
+to 2.75 ns. In that make call the project's clock check failed on two of its own faults, not on the
+layout: it counted an antenna diode on the `sample_clk` port net as a sink, and it judged the clock
+stage's insertion against the routed window although the trees now aim below it by the routing
+allowance. Both were mended (`a092bed`) and the clock checks were run again on the same build: PASS on the
+clock stage, the routed base and the ECO. Every other project check passed in the call (ports at 40% and
+55%, scan, floorplan, four-state, reset crossings, clock-tree identity, disturbance). Not finished: the
+release bars (`--release`) on both configurations and `make handoff` / `make handoff-bad` on this build,
+so the hand-off check's per-endpoint comparison has still not run. The tables below still give release
+1.1's figures.
 
 **Release 1.1** cuts the power in the workload from 40.08 mW to 23.21 mW at the typical corner, with the
 function of release 1.0.1 and its outline, macro places, pins, power grid and scan chains. The clock
