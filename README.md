@@ -18,7 +18,7 @@ clock edge, through `rtl/reset_link.sv`, and the interface lists every remaining
 reason, which `make reset-crossings` checks.
 
 One `make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of `0f09a27` with an empty build
-folder built both revisions from synthesis in 2 h 5 min (06:31 to 08:37 for the base to its views) and gave
+folder built both revisions from synthesis in 2 h 5 min (07:31 to 09:36; the base was at its views by 08:37) and gave
 `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS reacq_eco: 30 passed`; the kit's extra DRC rules passed
 on both GDS files (`1 passed`, drc, in their own configurations); the combiner proofs passed (27 of 27 on
 each revision). Figures of that run (runs/signoff.csv): setup +0.516 ns (base) and +0.492 ns (ECO), hold
