@@ -9,7 +9,7 @@ ships in two revisions: the base, and the report-pin ECO, which moves the report
 
 ![Routed base of release 1.1](runs/release-1.1.png)
 
-**Release 1.2: both revisions SIGNOFF PASS in the build; release bars and hand-off not finished.** The RTL
+**Release 1.2: both revisions SIGNOFF PASS in the build and with the release bars; hand-off not finished.** The RTL
 repairs two faults of release 1.1. Every closed epoch carries POWER_SHIFT and BIN_STEP as its block took
 them, from the values written with the write that sets ENABLE, so an epoch combined after ENABLE falls or
 after a fabric reset keeps its own values (bench runs at 24 taps in sign-off and at 32 taps by
@@ -30,9 +30,10 @@ layout: it counted an antenna diode on the `sample_clk` port net as a sink, and 
 stage's insertion against the routed window although the trees now aim below it by the routing
 allowance. Both were mended (`a092bed`) and the clock checks were run again on the same build: PASS on the
 clock stage, the routed base and the ECO. Every other project check passed in the call (ports at 40% and
-55%, scan, floorplan, four-state, reset crossings, clock-tree identity, disturbance). Not finished: the
-release bars (`--release`) on both configurations and `make handoff` / `make handoff-bad` on this build,
-so the hand-off check's per-endpoint comparison has still not run. The tables below still give release
+55%, scan, floorplan, four-state, reset crossings, clock-tree identity, disturbance). The release bars on
+the same build (`signoff run --release`, each with its own output folder): `SIGNOFF PASS reacq: 30 passed`
+and `SIGNOFF PASS reacq_eco: 31 passed` (163 cells disturbed). Not finished: `make handoff` and
+`make handoff-bad` on this build, so the hand-off check's per-endpoint comparison has still not run. The tables below still give release
 1.1's figures.
 
 **Release 1.1** cuts the power in the workload from 40.08 mW to 23.21 mW at the typical corner, with the
