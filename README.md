@@ -9,7 +9,7 @@ ships in two revisions: the base, and the report-pin ECO, which moves the report
 
 ![Routed base of release 1.1](runs/release-1.1.png)
 
-**Release 1.2: both revisions SIGNOFF PASS in the build and with the release bars; hand-off not finished.** The RTL
+**Release 1.2: both revisions SIGNOFF PASS in the build and with the release bars; hand-off passed.** The RTL
 repairs two faults of release 1.1. Every closed epoch carries POWER_SHIFT and BIN_STEP as its block took
 them, from the values written with the write that sets ENABLE, so an epoch combined after ENABLE falls or
 after a fabric reset keeps its own values (bench runs at 24 taps in sign-off and at 32 taps by
@@ -32,8 +32,12 @@ allowance. Both were mended (`a092bed`) and the clock checks were run again on t
 clock stage, the routed base and the ECO. Every other project check passed in the call (ports at 40% and
 55%, scan, floorplan, four-state, reset crossings, clock-tree identity, disturbance). The release bars on
 the same build (`signoff run --release`, each with its own output folder): `SIGNOFF PASS reacq: 30 passed`
-and `SIGNOFF PASS reacq_eco: 31 passed` (163 cells disturbed). Not finished: `make handoff` and
-`make handoff-bad` on this build, so the hand-off check's per-endpoint comparison has still not run. The tables below still give release
+and `SIGNOFF PASS reacq_eco: 31 passed` (163 cells disturbed). `make handoff` on the
+same build: `PLAIN STA PASS: 12 of 12 sets`, every set within 0.05 ps of sign-off's worst slack with 0
+endpoints apart. `make handoff-bad` passed: the misspelt port, the unknown command and the core clock's
+arrival 0.1 ns late (161 endpoint slacks differ from sign-off by more than 10 ps) each fail as required.
+Not yet done: the README's tables, doc/integration.rst and runs/release-1.2.rst still give the earlier
+figures (release 1.1's, and the d210352 build's), not this run's. The tables below still give release
 1.1's figures.
 
 **Release 1.1** cuts the power in the workload from 40.08 mW to 23.21 mW at the typical corner, with the
