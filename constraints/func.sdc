@@ -79,9 +79,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency 8.51 -from [get_ports {core_rst_n sample_rst_n}]
 # their release is resynchronised in every domain, so no removal or hold check applies
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]
-# each also enters one other domain as data, at the first flop of that domain's reset_link chain, and that
-# path is timed only from a launching clock, so the input delay names that domain's clock; the bound and the
-# missing hold check above still apply
+# each also enters one other domain at the asynchronous clear of the catch flop of that domain's reset_link
+# chain, whose recovery check is timed only from a launching clock, so the input delay names that domain's
+# clock; the bound and the missing removal check above still apply
 set_input_delay 0.0 -clock fabric_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock core_clk [get_ports sample_rst_n]
 

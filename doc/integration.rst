@@ -96,9 +96,10 @@ tree padded at the clock stage. The three clocks are mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
 released through a synchroniser in every domain that it resets. The block bounds its own paths from
-them to one core period (8.51 ns). Each also enters one other domain as data, at the first flop of that
-domain's reset chain, so the block's constraints give it an input delay of 0 on that domain's clock
-(``core_rst_n`` on ``fabric_clk``, ``sample_rst_n`` on ``core_clk``) to time that path. ``fabric_rst_n`` is the fabric's HRESETn and resets the AHB slave
+them to one core period (8.51 ns). Each also clears the first flop of one other domain's reset chain
+asynchronously, so that a pulse of any length is caught there, and the block's constraints give it an input
+delay of 0 on that domain's clock (``core_rst_n`` on ``fabric_clk``, ``sample_rst_n`` on ``core_clk``) to
+time that flop's recovery. ``fabric_rst_n`` is the fabric's HRESETn and resets the AHB slave
 directly. It must be released in step with ``fabric_clk`` and is timed as an AHB input.
 
 Port budgets

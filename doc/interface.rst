@@ -35,7 +35,10 @@ Reset                          Behaviour
 Each reset is also synchronised into the other two domains, where it holds that domain's half of every
 crossing in reset. That half is cleared at once by its own domain's reset, and on the second rising edge of
 its own clock after another domain's reset falls, so that its clear reaches every register outside that
-reset on a clock edge. When ``test_mode`` is high every reset synchroniser is bypassed.
+reset on a clock edge. A reset of another domain is caught however short it is, even when no edge of the
+near clock meets it, because it first clears a flop asynchronously. The half leaves reset on the second
+rising edge of its own clock after its own reset rises, and on the third after another domain's reset rises,
+whichever is later. When ``test_mode`` is high every reset synchroniser is bypassed.
 
 Reset crossings
 ~~~~~~~~~~~~~~~
@@ -53,11 +56,12 @@ of its output highest in its top-level instance of the flattened RTL, and ``*`` 
 =====================================  ======================================================  ============================================================
 Source                                 Receiving registers                                     Reason
 =====================================  ======================================================  ============================================================
-``core_rst_n``                         ``u_core_link_reset.*``                                 The far domain's reset is the data input of the first of two
-                                                                                               stages on the near clock, so the near half of each crossing
-                                                                                               enters and leaves reset in step with that clock.
-``fabric_rst_n``                       ``u_fabric_link_reset.*``                               As for ``core_rst_n``.
-``sample_rst_n``                       ``u_sample_link_reset.*``                               As for ``core_rst_n``.
+``u_core_link_reset.catch_far``        ``u_core_link_reset.sync_stage``                        The far domain's reset clears the catch flop at once, however
+                                                                                               short it is, and the flop is the data input of the first of
+                                                                                               two stages on the near clock, so the near half of each
+                                                                                               crossing enters and leaves reset in step with that clock.
+``u_fabric_link_reset.catch_far``      ``u_fabric_link_reset.sync_stage``                      As for ``u_core_link_reset``.
+``u_sample_link_reset.catch_far``      ``u_sample_link_reset.sync_stage``                      As for ``u_core_link_reset``.
 ``u_ahb_regs.ctrl_enable``             ``u_code_access.u_enable_sync.sync_stage``              ENABLE is a level with a two-stage synchroniser. A fabric
                                                                                                reset that clears it is taken by the core as ENABLE written
                                                                                                to 0.
@@ -356,15 +360,17 @@ fabric       Every register returns to 0, so ENABLE and every window enable fall
 Release of the resets
 ---------------------
 
-The fabric half of every crossing leaves reset on the second rising edge of ``fabric_clk`` after the later
-of ``core_rst_n`` and ``fabric_rst_n`` rises, and the core half on the second rising edge of ``core_clk``.
+The fabric half of every crossing leaves reset on the second rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises and on the third after ``core_rst_n`` rises, whichever is later. The core half leaves
+reset on the second rising edge of ``core_clk`` after ``core_rst_n`` rises and on the third after
+``fabric_rst_n`` rises.
 Edges are counted below from the first rising edge after a release, which is edge 1. An address phase on
 edge k is the one whose address the slave samples on edge k. A release within the recovery or removal time
 of an edge can be taken by a synchroniser one edge early or late, which moves the edges given here by one.
 
 An access to a core register or the code memory starts on the rising edge of ``fabric_clk`` after its
 address phase, but not before edge 7 after ``fabric_rst_n`` rises, and ``ahb_hreadyout`` stays low until
-the access ends. The access is served if it starts on edge 6 or later after the later of the two releases.
+the access ends. The access is served if it starts on edge 7 or later after the later of the two releases.
 If it starts earlier, or while ``core_rst_n`` is low, it ends with ERROR and is not performed. The
 fabric registers answer from edge 1 after ``fabric_rst_n`` rises, with no wait state.
 
@@ -373,17 +379,17 @@ Release                                         Accesses to core registers and t
 ==============================================  =======================================================
 ``fabric_rst_n`` alone                          every access is served, none starting before edge 7
 ``core_rst_n`` before ``fabric_rst_n``, or      every access from edge 1 after ``fabric_rst_n`` is
-after it but before its edge 2                  served, even one whose address phase came while
+after it but before its edge 1                  served, even one whose address phase came while
                                                 ``core_rst_n`` was low
-``core_rst_n`` alone, or after edge 2 of        ERROR with the address phase on edges 1 to 4 after
-``fabric_rst_n``                                ``core_rst_n`` rises or earlier, served from edge 5
+``core_rst_n`` alone, or after edge 1 of        ERROR with the address phase on edges 1 to 5 after
+``fabric_rst_n``                                ``core_rst_n`` rises or earlier, served from edge 6
 ==============================================  =======================================================
 
 The overrun, aiding and report-drop events of the core domain are counted in the core registers whatever
-the state of the fabric domain. An event sets its ``IRQ_STATUS`` bit only if it arises on edge 2 of
+the state of the fabric domain. An event sets its ``IRQ_STATUS`` bit only if it arises on edge 3 of
 ``core_clk`` after ``fabric_rst_n`` rises, or later. An event that arises while ``fabric_rst_n`` is low, or
-on edge 1 after it rises, sets no bit. At the aiding port this means that a malformed or late beat taken
-on edge 1 of ``core_clk`` after the release, or later, sets the aiding bit, and one taken earlier does not.
+on edge 1 or 2 after it rises, sets no bit. At the aiding port this means that a malformed or late beat taken
+on edge 2 of ``core_clk`` after the release, or later, sets the aiding bit, and one taken earlier does not.
 When ``core_rst_n`` rises after ``fabric_rst_n``, no event is lost, because the core domain leaves reset
 together with its half of the crossings.
 

@@ -787,7 +787,7 @@ module reacq_tb;
   endtask
 
   // fabric edge after the release of core_rst_n that is the last to give ERROR
-  localparam int LAST_ERROR_EDGE = 4;
+  localparam int LAST_ERROR_EDGE = 5;
 
   // fabric edges since core_rst_n last rose, and the one that took the last address phase
   int release_edge = 0;
@@ -1232,9 +1232,9 @@ module reacq_tb;
   end
 
   // a core access starts on the edge after its address phase, but not before the seventh edge after
-  // fabric_rst_n rises, and is served when it starts on the sixth edge after both resets are high or later
+  // fabric_rst_n rises, and is served when it starts on the seventh edge after both resets are high or later
   localparam int FIRST_START_EDGE = 7;
-  localparam int SERVED_EDGE = 6;
+  localparam int SERVED_EDGE = 7;
 
   // fabric_rst_n rises at the falling edge of fabric_clk three cycles ahead, and core_rst_n, when it is
   // reset too, core_offset ns from then (from -55 on); the code write has its address phase on edge
@@ -1354,7 +1354,7 @@ module reacq_tb;
     if (malformed_after != malformed_before + 1)
       fail($sformatf("AID_MALFORMED %0d after a beat taken on edge %0d of the fabric release, expected %0d",
                      malformed_after, taken_edge, malformed_before + 1));
-    if (status != ((taken_edge >= 0) ? 32'h2 : 32'h0))
+    if (status != ((taken_edge >= 1) ? 32'h2 : 32'h0))
       fail($sformatf("IRQ_STATUS %h after a malformed beat taken on edge %0d of core_clk after the fabric release%s",
                      status, taken_edge, core_first ? " behind core_rst_n" : ""));
   endtask
@@ -1366,7 +1366,7 @@ module reacq_tb;
   // seventh edge if later) on or after the sixth edge with both resets high, and otherwise ends with ERROR
   // and is not performed; that a malformed beat taken on the edges of core_clk around the release of
   // fabric_rst_n, alone or after core_rst_n, is counted in AID_MALFORMED every time but sets the aiding bit
-  // only when taken on the first rising edge after the release or later (edges -2 to 1 at least once each);
+  // only when taken on the second rising edge after the release or later (edges -2 to 1 at least once each);
   // and that a malformed beat offered while core_rst_n is held after fabric_rst_n sets the aiding bit
   // does not check a release within the synchroniser's recovery or removal time, or other events at the
   // release
