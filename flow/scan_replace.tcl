@@ -6,7 +6,12 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # the two masters differ in pin count, so swapMaster refuses them and each flop is rebuilt under its own name
 set replaced 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop || [string match $scan_excluded [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set excluded 0
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} { set excluded 1 }
+  }
+  if {$excluded} continue
   set name [$inst getName]
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -22,5 +27,5 @@ foreach inst [$block getInsts] {
 }
 
 set kept [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $scan_flop]]
-puts "scan: $replaced flops replaced by $scan_cell, $kept synchroniser first stages kept"
+puts "scan: $replaced flops replaced by $scan_cell, $kept flops kept outside the chains"
 if {!$replaced} { error "no flop was replaced" }

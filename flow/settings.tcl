@@ -65,8 +65,9 @@ set tile_of_ties 40.0
 set scan_flop sg13g2_dfrbpq_1
 set scan_cell sg13g2_sdfrbpq_1
 set scan_chains {core_clk {0 1 2 3 4 5} fabric_clk {6} sample_clk {7}}
-# synchroniser first stages stay plain flops outside the chains, so that no chain can end on one
-set scan_excluded {*.sync_stage$*}
+# synchroniser first stages, and the reset links' catch flops ahead of them, stay plain flops outside the
+# chains, so that no chain can end on one
+set scan_excluded {*.sync_stage$* *.catch_far$*}
 
 # clock tree
 set cts_root_buffer sg13g2_buf_8

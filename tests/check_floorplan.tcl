@@ -20,7 +20,14 @@ if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "eco"} {
   dict set target_sides east {rpt_*}
 }
 set target_chains {core_clk {0 1 2 3 4 5} fabric_clk {6} sample_clk {7}}
-set target_sync_first {*.sync_stage$*}
+# synchroniser first stages and the reset links' catch flops
+set target_sync_first {*.sync_stage$* *.catch_far$*}
+proc sync_first {name} {
+  foreach pattern $::target_sync_first {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 set target_clock_gate sg13g2_slgcp_1
 set limits [read [open signoff/reacq.limits.toml]]
 regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits -> target_top_layer
@@ -278,7 +285,7 @@ foreach inst [$block getInsts] {
     incr scan_cells
     set enable [source_port [[$inst findITerm SCE] getNet]]
     if {$enable ne "scan_en"} { lappend enables "[$inst getName] from '$enable'" }
-  } elseif {[string match sg13g2_df* $master] && ![string match $target_sync_first [$inst getName]]} {
+  } elseif {[string match sg13g2_df* $master] && ![sync_first [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
@@ -319,7 +326,7 @@ dict for {clock ports} $target_chains {
       list [$cell getName] $domain
     }]
     set last [expr {[llength $cells] ? [[lindex $cells end] getName] : "nothing"}]
-    set first_stage [string match $target_sync_first $last]
+    set first_stage [sync_first $last]
     set detail "$port on $clock, [llength $cells] cells, [expr {$end eq "ok" ? "ends on $last" : $end}]"
     if {[llength $foreign]} { append detail ", [llength $foreign] cells of other domains [lrange $foreign 0 2]" }
     if {$first_stage} { append detail ", a synchroniser's first stage" }
