@@ -109,7 +109,7 @@ function:
 early: $(B)/global_place.odb
 	signoff run signoff/reacq.toml --early $(B)/global_place.odb -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early
 
-ci: model-test cases-check function bench-taps32 bench-taps32-bad xcheck xcheck-bad pick-proof pick-proof-bad gating-equiv gating-equiv-bad reset-crossings reset-crossings-bad ci-flow check-floorplan-bad early ci-scan
+ci: model-test cases-check function bench-taps32 bench-taps32-bad bench-pulse-bad xcheck xcheck-bad pick-proof pick-proof-bad gating-equiv gating-equiv-bad reset-crossings reset-crossings-bad ci-flow check-floorplan-bad early ci-scan
 
 # the chains are stitched at global placement, so CI checks them there
 ci-scan: $(B)/global_place.odb

@@ -342,7 +342,8 @@ core         Every window is unloaded, and the correlator, bank accumulator, com
              with a new block, because its block count is the sample half of the crossing into the core.
              The counters and BLOCK clear.
              An AHB access to a core register or the code memory that is waiting for the core when the
-             reset arrives ends with ERROR. Accesses during the reset and after its release are answered as
+             reset arrives ends with ERROR, however short the reset. A write that ends so may have been
+             performed. Accesses during the reset and after its release are answered as
              given in Release of the resets.
 sample       The writer restarts with a new block. The core finishes the pass in progress, abandons the
              rest of the block in progress and the block being written when the reset arrived, and counts

@@ -2366,12 +2366,341 @@ module reacq_tb;
     u_ahb.write(IRQ_STATUS, 32'h7);
   endtask
 
+  // rising edges of each clock, so that a short reset pulse can be placed between two edges of another
+  localparam int CORE = 0;
+  localparam int SAMPLE = 1;
+  localparam int FABRIC = 2;
+
+  realtime rise_time [0:2] = '{0.0, 0.0, 0.0};
+  int      rise_count [0:2] = '{0, 0, 0};
+
+  always @(posedge core_clk) begin
+    rise_time[CORE] = $realtime;
+    rise_count[CORE]++;
+  end
+
+  always @(posedge sample_clk) begin
+    rise_time[SAMPLE] = $realtime;
+    rise_count[SAMPLE]++;
+  end
+
+  always @(posedge fabric_clk) begin
+    rise_time[FABRIC] = $realtime;
+    rise_count[FABRIC]++;
+  end
+
+  function automatic string clock_name(input int domain);
+    return domain == CORE ? "core_clk" : domain == SAMPLE ? "sample_clk" : "fabric_clk";
+  endfunction
+
+  function automatic real distance(input real a, input real b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // a pulse on core_rst_n, or on sample_rst_n when sample is set, delay ns after the edge of other just seen
+  // an edge of other while the pulse is low, or of its own clock within 1 ns of either end, fails the run,
+  // since it would then test a longer reset or a synchroniser's recovery time instead
+  task automatic reset_pulse(input bit sample, input int other, input real delay, input real width,
+                             input string what);
+    realtime fall;
+    realtime rise;
+    real     after_other;
+    real     nearest;
+    int      own;
+    int      own_count;
+    int      other_count;
+    string   reset_name;
+
+    own = sample ? SAMPLE : CORE;
+    reset_name = sample ? "sample_rst_n" : "core_rst_n";
+    #(delay);
+    fall = $realtime;
+    after_other = fall - rise_time[other];
+    nearest = fall - rise_time[own];
+    other_count = rise_count[other];
+    own_count = rise_count[own];
+    if (sample) sample_rst_n = 0;
+    else core_rst_n = 0;
+
+    #(1.0);
+    if (rise_count[own] != own_count && rise_time[own] - fall < nearest) nearest = rise_time[own] - fall;
+    #(width - 1.0);
+    rise = $realtime;
+    if (rise - rise_time[own] < nearest) nearest = rise - rise_time[own];
+    other_count = rise_count[other] - other_count;
+    own_count = rise_count[own];
+    if (sample) sample_rst_n = 1;
+    else core_rst_n = 1;
+    #(1.0);
+    if (rise_count[own] != own_count && rise_time[own] - rise < nearest) nearest = rise_time[own] - rise;
+
+    $display("[%0t] %s: %s low for %0.2f ns from %0.2f ns after a rising edge of %s, %0.2f ns or more from %s",
+             $time, what, reset_name, rise - fall, after_other, clock_name(other), nearest, clock_name(own));
+    if (distance(after_other, delay) > 0.01)
+      fail($sformatf("%s: the pulse fell %0.2f ns after an edge of %s, meant %0.2f ns", what, after_other,
+                     clock_name(other), delay));
+    if (other_count != 0)
+      fail($sformatf("%s: the pulse from %0.2f ns after an edge of %s lasted past the next one", what, after_other,
+                     clock_name(other)));
+    if (nearest < 1.0)
+      fail($sformatf("%s: the pulse came within %0.2f ns of an edge of %s", what, nearest, clock_name(own)));
+  endtask
+
+  // distance from t to the nearest core_clk edge, the later edges foretold from the last one
+  function automatic real core_edge_distance(input realtime t);
+    real phase;
+    phase = t - rise_time[CORE];
+    phase = phase - core_period * $floor(phase / core_period);
+    return phase < core_period - phase ? phase : core_period - phase;
+  endfunction
+
+  // a core_rst_n pulse from 1 to 3 ns after the fabric_clk edge at fabric_rise, 6 to 12 ns long, as near
+  // the wanted figures as keeps both ends 1.2 ns from every core_clk edge
+  // no fit exists when a core_clk edge lies about 2 ns after the fabric_clk edge, so the caller tries the
+  // next one
+  function automatic bit fit_core_pulse(input realtime fabric_rise, input real want_delay, input real want_width,
+                                        output real delay, output real width);
+    real best;
+    bit  found;
+
+    found = 0;
+    best = 100.0;
+    for (int k = 0; k <= 40; k++) begin
+      real candidate;
+      candidate = 1.0 + 0.05 * k;
+      if (core_edge_distance(fabric_rise + candidate) >= 1.2 && distance(candidate, want_delay) < best) begin
+        best = distance(candidate, want_delay);
+        delay = candidate;
+        found = 1;
+      end
+    end
+    if (!found) return 0;
+
+    found = 0;
+    best = 100.0;
+    for (int k = 0; k <= 120; k++) begin
+      real candidate;
+      candidate = 6.0 + 0.05 * k;
+      if (core_edge_distance(fabric_rise + delay + candidate) >= 1.2 && delay + candidate <= fabric_period - 2.0 &&
+          distance(candidate, want_width) < best) begin
+        best = distance(candidate, want_width);
+        width = candidate;
+        found = 1;
+      end
+    end
+    return found;
+  endfunction
+
+  // time of the fabric_clk edge that took the last address phase
+  realtime address_time = 0;
+
+  always @(posedge fabric_clk)
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout) address_time = $realtime;
+
+  // core_rst_n held over several fabric_clk edges, which both halves of every crossing see
+  task automatic long_core_reset();
+    @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    core_rst_n = 0;
+    repeat (4) @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    core_rst_n = 1;
+    repeat (10) @(posedge fabric_clk);
+  endtask
+
+  // reset pulses: a reset of one domain too short for any edge of another domain's clock to meet it
+  task automatic run_pulse(input string kind);
+    case (kind)
+      "reset_pulse_read", "reset_pulse_write": begin
+        // reset_pulse_read and reset_pulse_write: a core_rst_n pulse of 6 to 12 ns between two fabric_clk
+        // edges, 0 to 2 fabric cycles after the address phase of a code read (or write) of word B that
+        // follows a read of word A, after one or two core accesses since a long core reset, so the
+        // request toggle takes both values
+        // checks that every such access ends with ERROR, never OKAY or cut; a read of B once the core is
+        // out of reset gives B's value, for the write the old or the new one; the pair case's code in slot
+        // 1 gives A and B their values
+        // does not check whether a write ended by the reset is performed, which the core reset leaves open
+        logic [15:0] word_a;
+        logic [15:0] word_b;
+        logic [31:0] value_a;
+        logic [31:0] value_b;
+        logic [31:0] written;
+        logic [31:0] data;
+        logic        write;
+        logic        error;
+        logic        aborted;
+        realtime     pulse_edge;
+        real         delay;
+        real         width;
+        int          waits;
+        int          ticket;
+        int          prior;
+        int          offset;
+        string       access;
+        string       answer;
+        string       answers;
+
+        write = kind == "reset_pulse_write";
+        access = write ? "write" : "read";
+        word_a = CODE + 16'(512 * 1 + 8 * 3);
+        word_b = CODE + 16'(512 * 1 + 8 * 7 + 4);
+        if (!slot_used[1]) fail($sformatf("case %s does not use code slot 1", case_name));
+        load_codes();
+        value_a = codes[64 + 3][31:0];
+        value_b = codes[64 + 7][63:32];
+        if (value_a == value_b) fail($sformatf("words A and B of slot 1 both hold %h", value_a));
+        $display("[%0t] word A (0x%04h) holds %h, word B (0x%04h) %h", $time, word_a, value_a, word_b, value_b);
+
+        answers = "";
+        for (int trial = 0; trial < 12; trial++) begin
+          prior = 1 + trial % 2;
+          offset = (trial / 2) % 3;
+          written = 32'h5EED_0000 + 32'(trial);
+          long_core_reset();
+
+          // one or two core accesses, the last a read of word A
+          if (prior == 2) expect_reg(LOADED, 0, "LOADED after a long core reset");
+          expect_reg(word_a, value_a, "word A");
+
+          // the access to word B, with its address phase on the first edge after this one
+          do @(posedge fabric_clk);
+          while (!fit_core_pulse($realtime + (1 + offset) * fabric_period, trial < 6 ? 1.5 : 2.5,
+                                 trial < 6 ? 7.0 : 11.0, delay, width));
+          ticket = u_ahb.post_transfer(word_b, write, written, 0);
+          repeat (1 + offset) @(posedge fabric_clk);
+          pulse_edge = $realtime;
+          reset_pulse(0, FABRIC, delay, width, $sformatf("%s trial %0d", kind, trial));
+          u_ahb.collect(ticket, data, error, waits, aborted);
+          if (distance(pulse_edge - address_time, offset * fabric_period) > 0.01)
+            fail($sformatf("trial %0d: pulse %0.1f ns after the address phase of word B, meant %0d cycles", trial,
+                           pulse_edge - address_time, offset));
+
+          answer = aborted ? "cut" : error ? "ERROR" : $sformatf("OKAY %h", data);
+          if (!error || aborted)
+            fail($sformatf("%s of word B %0d cycles after its address phase, %0d core accesses before it, %s",
+                           access, offset, prior, {"core reset pulse in the wait: ", answer}));
+
+          // word B once the core is out of reset
+          repeat (20) @(posedge fabric_clk);
+          read_reg(word_b, data);
+          if (write) begin
+            if (data !== value_b && data !== written)
+              fail($sformatf("trial %0d: word B reads %h after the write ended by the core reset, neither %h nor %h",
+                             trial, data, value_b, written));
+            answer = {answer, data === written ? " written" : " kept"};
+            value_b = data;
+          end else if (data !== value_b) begin
+            fail($sformatf("trial %0d: word B reads %h after the core reset, expected %h", trial, data, value_b));
+          end
+          answers = {answers, " ", answer};
+        end
+        $display("[%0t] %ss of word B with a core reset pulse in the wait:%s", $time, access, answers);
+      end
+
+      "reset_pulse_irq": begin
+        // reset_pulse_irq: a core_rst_n pulse of 6 to 12 ns between two fabric_clk edges, after a stray
+        // aiding beat has set the aiding bit and the bit has been cleared, with IRQ_ENABLE 0 and no window
+        // loaded
+        // checks that the stray beat counts in AID_MALFORMED and sets the aiding bit, and that 20 fabric
+        // cycles after the pulse IRQ_STATUS reads 0 and AID_MALFORMED is cleared
+        // does not check ahb_irq, with every interrupt disabled
+        logic [31:0] status;
+        logic        taken;
+        real         delay;
+        real         width;
+        real         wanted [0:5][0:1] = '{'{1.0, 6.0}, '{1.5, 8.0}, '{2.0, 10.0}, '{2.5, 12.0}, '{3.0, 7.0},
+                                           '{2.0, 11.5}};
+
+        foreach (wanted[trial]) begin
+          u_aid.send_beat(64'h0000_0000_0000_0001, 400, taken);
+          if (!taken) fail($sformatf("trial %0d: stray beat not taken", trial));
+          repeat (10) @(posedge fabric_clk);
+          expect_reg(AID_MALFORMED, 1, "AID_MALFORMED after a stray beat");
+          expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after a stray beat");
+          u_ahb.write(IRQ_STATUS, 32'h2);
+          expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
+
+          do @(posedge fabric_clk);
+          while (!fit_core_pulse($realtime, wanted[trial][0], wanted[trial][1], delay, width));
+          reset_pulse(0, FABRIC, delay, width, $sformatf("%s trial %0d", kind, trial));
+          repeat (20) @(posedge fabric_clk);
+          read_reg(IRQ_STATUS, status);
+          if (status != 0)
+            fail($sformatf("trial %0d: IRQ_STATUS %h 20 fabric cycles after a core reset pulse", trial, status));
+          expect_reg(AID_MALFORMED, 0, "AID_MALFORMED after a core reset pulse");
+        end
+      end
+
+      default: begin
+        // reset_pulse_sample: a sample_rst_n pulse of 2 to 5 ns between two core_clk edges, twice, each
+        // about 400 samples into a block while samples stream, with windows 0 to 3 of the workload case
+        // aided and loaded, every window enabled and the passes over the block before over
+        // checks LOADED 00f before each pulse and 0, with the aiding bit, 8 sample periods after it; for
+        // the second pulse the windows are aided again for the block that the writer restarted
+        // does not check the numbering after the pulse or the samples lost to it
+        logic [31:0] block;
+        logic [31:0] status;
+        logic [63:0] beat0;
+        logic        taken;
+        real         delays [0:1] = '{1.2, 2.4};
+        real         widths [0:1] = '{2.3, 4.8};
+        int          tag;
+        int          restart;
+
+        // only the slots of windows 0 to 3 are loaded, to keep the run short
+        for (int s = 0; s < 16; s++) slot_used[s] = 0;
+        for (int d = 0; d < 4; d++) slot_used[aiding[4 * d][46:43]] = 1;
+        setup_case();
+        tag = 0;
+        restart = 0;
+        u_samples.restart_count();
+        for (int trial = 0; trial < 2; trial++) begin
+          for (int d = 0; d < 4; d++) begin
+            beat0 = aiding[4 * d];
+            if (beat0[59:56] != d) fail($sformatf("descriptor %0d of case %s is not for window %0d", d, case_name, d));
+            beat0[55:48] = 8'(tag);
+            u_aid.send_descriptor(beat0, aiding[4 * d + 1], aiding[4 * d + 2], aiding[4 * d + 3], 2000, taken);
+            if (!taken) fail($sformatf("trial %0d: descriptor for window %0d and block %0d not taken", trial, d, tag));
+          end
+          repeat (10) @(posedge core_clk);
+          expect_reg(LOADED, 32'h00F, "LOADED once windows 0 to 3 are aided");
+          if (trial == 0) u_samples.start(0, 4 * 1024);
+
+          // 400 samples into the block after the aided one, whose passes are over by then
+          while (u_samples.samples_sent < restart + 1024 + 400) @(posedge sample_clk);
+          read_reg(BLOCK, block);
+          if (block[10] || !block[8] || block[7:0] != tag)
+            fail($sformatf("trial %0d: BLOCK %h before the pulse, expected block %0d and none in progress", trial,
+                           block, tag));
+          expect_reg(LOADED, 32'h00F, "LOADED before the sample reset pulse");
+          u_ahb.write(IRQ_STATUS, 32'h7);
+
+          // the pulse well away from the sample_clk edges
+          @(posedge sample_clk);
+          #(30.0);
+          @(posedge core_clk);
+          reset_pulse(1, CORE, delays[trial], widths[trial], $sformatf("%s trial %0d", kind, trial));
+          restart = u_samples.samples_sent + 2;
+          repeat (8) @(posedge sample_clk);
+          read_reg(LOADED, block);
+          read_reg(IRQ_STATUS, status);
+          if (block != 0 || !status[1])
+            fail($sformatf("trial %0d: LOADED %h and IRQ_STATUS %h 8 sample periods after a sample reset pulse, %s",
+                           trial, block, status, "expected 0 and the aiding bit"));
+          read_reg(BLOCK, block);
+          tag = block[7:0] + 1;
+        end
+      end
+    endcase
+  endtask
+
   // the case that each run draws on
   function automatic string case_of(input string run);
     case (run)
-      "reset_core", "reset_sample", "reset_fabric", "registers": return "pair";
+      "reset_core", "reset_sample", "reset_fabric", "registers", "reset_pulse_read", "reset_pulse_write",
+      "reset_pulse_irq": return "pair";
       "framing", "reset_release": return "single";
-      "events": return "workload";
+      "events", "reset_pulse_sample": return "workload";
       default: return run;
     endcase
   endfunction
@@ -2422,7 +2751,8 @@ module reacq_tb;
     else
       start_watchdog(3.0 * case_blocks * 1024.0 * sample_period + 4.0e6);
     if (!case_run && !(test inside {"reset_core", "reset_sample", "reset_fabric", "reset_release", "registers", "framing",
-                                    "events", "unload"})) begin
+                                    "events", "unload", "reset_pulse_read", "reset_pulse_write", "reset_pulse_irq",
+                                    "reset_pulse_sample"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -2485,6 +2815,14 @@ module reacq_tb;
     while (!started) @(posedge core_clk);
     if (test inside {"reset_core", "reset_sample", "reset_fabric"}) begin
       run_reset(test);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge core_clk);
+    if (test inside {"reset_pulse_read", "reset_pulse_write", "reset_pulse_irq", "reset_pulse_sample"}) begin
+      run_pulse(test);
       finish_run();
     end
   end

@@ -10,6 +10,10 @@ TAPS_CLOSING_LOG := run.$(subst +,,$(TAPS_CLOSING)).log
 # release 1.1, whose combiner read POWER_SHIFT and BIN_STEP from the live registers when it took an epoch
 TAPS_BAD_COMMIT := 7878ef7
 
+# release 1.2, whose reset links took another domain's reset only as data on their own clock
+PULSE_BAD_COMMIT := cd1ba14
+PULSE_RUNS := reset_pulse_read reset_pulse_write reset_pulse_irq reset_pulse_sample
+
 taps_design = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))$(1))')
 taps_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 taps_files = python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(sys.stdin)["files"]))'
@@ -19,7 +23,7 @@ taps_plusargs = python3 -c 'import json; print("\n".join(json.load(open("$(DESIG
 TAPS_MODELS = tests/scan/sg13g2_slgcp_1.v $(foreach macro,$(call taps_list,["macros"]),$(TAPS_KIT)/$(macro).v) \
   $(TAPS_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(TAPS_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: bench-taps32 bench-taps32-bad
+.PHONY: bench-taps32 bench-taps32-bad bench-pulse-bad
 
 # cases and bench copy in $(1)
 define taps_prepare
@@ -84,4 +88,19 @@ bench-taps32-bad:
 	    inside && / ERROR window [0-9]+ report [0-9]+ beat [0-9]+: got / { print; found = 1; exit } \
 	    $$0 ~ " case " name " ended," { inside = 0 } END { exit !found }' $(TAPS_BUILD)/bad/$(TAPS_CLOSING_LOG) \
 	  || { echo "no report mismatch in $$name"; exit 1; }; \
+	done
+
+# the short reset pulses must each fail with release 1.2's reset link in today's RTL, and the workload pass
+bench-pulse-bad:
+	$(call taps_prepare,$(TAPS_BUILD)/pulse)
+	cp -r rtl $(TAPS_BUILD)/pulse/rtl
+	git show $(PULSE_BAD_COMMIT):rtl/reset_link.sv > $(TAPS_BUILD)/pulse/rtl/reset_link.sv
+	! cmp -s rtl/reset_link.sv $(TAPS_BUILD)/pulse/rtl/reset_link.sv
+	$(call taps_build,$(TAPS_BUILD)/pulse,$$($(taps_files) $(TAPS_BUILD)/pulse < $(DESIGN_JSON)))
+	printf '+test=%s\n' $(PULSE_RUNS) workload > $(TAPS_BUILD)/pulse/runs.txt
+	echo +test=workload > $(TAPS_BUILD)/pulse/control.txt
+	$(call taps_run,$(TAPS_BUILD)/pulse)
+	$(call taps_pass,$(TAPS_BUILD)/pulse,control.txt)
+	for name in $(PULSE_RUNS); do \
+	  grep '^BENCH FAIL ' $(TAPS_BUILD)/pulse/run.test=$$name.log || { echo "$$name did not fail"; exit 1; }; \
 	done

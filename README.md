@@ -206,7 +206,7 @@ Open or thin, none on the pending list (no sign-off limit covers them):
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gating-equiv` | proves the clock-gated RTL equal to release 1.0.1's with the ported repair, each gate as a load enable |
 | `make reset-crossings` | lists every register that takes data or an enable from a register of another reset, and fails on one that the interface's table of reset crossings leaves out |
-| `make bench-taps32` | every testbench run that sign-off makes, with TAPS at 32 and the cases that the model writes for 32 taps. `make bench-taps32-bad` must see release 1.1 fail the closing cases |
+| `make bench-taps32` | every testbench run that sign-off makes, with TAPS at 32 and the cases that the model writes for 32 taps. `make bench-taps32-bad` must see release 1.1 fail the closing cases, and `make bench-pulse-bad` must see each short reset pulse run fail with release 1.2's reset link |
 | `make power-census` | power by group, unit and clock level as sign-off computes `power_mw`, on a signed-off build (`CENSUS_SIGNOFF`, `CENSUS_DB`) |
 | `python3 flow/enable_census.py --out DIR` | register groups by shared load enable and the share of workload cycles in which each enable is high |
 | `python3 model/gen_cases.py --taps 24 --out tests/cases` | regenerates the test cases from the model |
