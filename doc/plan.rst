@@ -180,7 +180,7 @@ Registers and code access      ``ahb_regs``, ``code_access``    fabric,  AHB sla
 =============================  ===============================  =======  ==========================
 
 SRAMs, clock gates and synchronisers sit behind wrappers (``sram_512x64``, ``sram_512x32``,
-``sram_dual_512x16``, ``clock_gate``, ``sync_bit``, ``reset_sync``). Each SRAM wrapper registers the
+``sram_dual_512x16``, ``clock_gate``, ``sync_bit``, ``reset_sync``, ``reset_link``). Each SRAM wrapper registers the
 macro's read data at its pins, so a read issued in one cycle is available from the wrapper two cycles
 later, and nothing else shares the cycle after the macro's clock edge.
 
@@ -376,7 +376,8 @@ Scan
 
 Eight chains, each within one clock domain: six in the core domain, one in the fabric domain and one in
 the sample domain, so no lockup latch is needed. ``test_mode`` bypasses the reset synchronisers and
-enables the clock gates. No chain ends on a synchroniser's first stage. The scan ports stand in the RTL,
+enables the clock gates. Synchroniser first stages and the reset links' catch flops stay plain flops
+outside the chains, so no chain ends on one. The scan ports stand in the RTL,
 with ``scan_out`` tied low until the chains are stitched after placement.
 
 Floorplan

@@ -14,11 +14,14 @@ after another domain's reset, and the code request passes a third flop in the co
 reset's clear of the request toggle never starts a service. The interface states each remaining reset
 crossing and its reason in a table that ``make reset-crossings`` holds the RTL to.
 
-The base built from an empty folder to GDS and views, and its sign-off fails on one net. The report-pin
-ECO, its sign-off, the extra DRC rules, ``--release`` and the hand-off had not finished when this record
-was written.
+The first build (d210352) failed sign-off on one net, and the routed-base step gained a repair for it
+and a trim of each clock's root on the extracted database. The second build, one make call on an empty
+folder at 0f09a27, signed off both revisions (see Second build). Its reset links still missed a far reset
+that no edge of their clock met, which release 1.3 repairs (release-1.3.rst).
 
 .. image:: release-1.2.png
+
+The picture is the routed base of the first build; the second build's picture was not kept.
 
 How the run went
 ----------------
@@ -140,3 +143,40 @@ Open and not checked
 - The reset crossing check reads the RTL and takes each listed reason on trust: synchroniser depth, the
   order in which a reset and a toggle reach a register, and pulse widths are argued in the table, not
   proved.
+
+Second build
+------------
+
+One ``make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of 0f09a27 with an empty build
+folder ran from 07:31 to 09:36 (2 h 5 min): synthesis to placement about 4 min, the clock stage 14 min,
+routing 14 to 23 min, the hold ECO 22 min (419, 357 and 180 delay cells), the root trim, clock slew step
+and finish 6 min, and the base's sign-off 16 min. Verdicts::
+
+    SIGNOFF PASS reacq: 29 passed
+    SIGNOFF PASS reacq_eco: 30 passed
+
+The kit's extra DRC rules passed on both GDS files, and the combiner proofs gave ``27 passed, 0 failed``
+on each revision. Setup +0.516 ns (base) and +0.492 ns (ECO), hold +0.037 ns, power 23.13 and 23.14 mW,
+51,711 synthesized cells, standard-cell area 1,061,400 um2, wire 3.554e6 um, 163 cells disturbed by the
+ECO (disturbance bound 1,688 of 56,287 instances).
+
+The root trim (``flow/clock_trim.tcl``) read the hold ECO's extraction at sign-off's slow scale and
+resized one root pad of each of two clocks: the sample tree's from 2.718 ns to 2.700 ns (a ``buf_8``), the
+fabric tree's from 2.629 ns to 2.704 ns (a ``dlygate4sd1_1``). The clock check on the routed base read
+core 2.701 ns (skew 0.545 ns), sample 2.705 ns and fabric 2.713 ns, each within 2.65 to 2.75 ns.
+
+The make call ended with the failure marker from the project's clock check, on two faults of the check:
+it counted an antenna diode (``ANTENNA_81``) on the ``sample_clk`` port net as a sink, and it judged the
+clock stage's insertion against the routed window, although the trees aim below it by the routing
+allowance. Both were mended at a092bed and the clock checks were run again on the same build: PASS on
+the clock stage, the routed base and the ECO, and the late-arrival bad input still fails. Every other
+project check passed in the call.
+
+On the same build: ``--release`` gave ``SIGNOFF PASS reacq: 30 passed`` and ``SIGNOFF PASS reacq_eco:
+31 passed``; ``make handoff`` gave ``PLAIN STA PASS: 12 of 12 sets``, within 0.05 ps of sign-off with 0
+endpoints apart; ``make handoff-bad`` passed, and its wrong-arrival case now fails as required (161
+endpoint slacks differ by more than 10 ps).
+
+Not kept: the build folder and its layout picture were lost with the machine, so release 1.3's run
+(release-1.3.rst) is the one that the README's figures come from.
+
