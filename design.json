@@ -44,9 +44,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=single,pair,retag,strong25", "+test=rowend,retag_wrap,edgesat",
                  "+test=closing_reset,closing_write,ctrl_switch", "+test=reset_core", "+test=reset_sample",
-                 "+test=reset_fabric", "+test=reset_release", "+test=registers", "+test=framing", "+test=events",
-                 "+test=unload", "+test=reset_pulse_read", "+test=reset_pulse_write", "+test=reset_pulse_irq",
-                 "+test=reset_pulse_sample"]
+                 "+test=reset_fabric", "+test=registers", "+test=framing", "+test=events", "+test=unload",
+                 "+test=reset_release,reset_pulse_read,reset_pulse_write,reset_pulse_irq,reset_pulse_sample"]
   },
   "spec": "doc/plan.rst",
   "model": "model/reacq_model.py",

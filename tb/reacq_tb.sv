@@ -2708,6 +2708,7 @@ module reacq_tb;
   // each run is its own process, which keeps every compiled process small
   bit    started = 0;
   bit    case_run = 1;
+  bit    pulse_run = 1;
   string case_list [$];
 
   function automatic void split_test();
@@ -2734,6 +2735,10 @@ module reacq_tb;
       if (!(case_list[k] inside {"workload", "single", "pair", "strong25", "retag", "rowend", "retag_wrap",
                                  "edgesat", "closing_reset", "closing_write", "ctrl_switch"}))
         case_run = 0;
+    foreach (case_list[k])
+      if (!(case_list[k] inside {"reset_release", "reset_pulse_read", "reset_pulse_write", "reset_pulse_irq",
+                                 "reset_pulse_sample"}))
+        pulse_run = 0;
     power_on_reset();
     load_case(case_of(case_list[0]));
     set_sample_period(params[6] / 1000.0);
@@ -2750,9 +2755,8 @@ module reacq_tb;
       start_watchdog(total);
     else
       start_watchdog(3.0 * case_blocks * 1024.0 * sample_period + 4.0e6);
-    if (!case_run && !(test inside {"reset_core", "reset_sample", "reset_fabric", "reset_release", "registers", "framing",
-                                    "events", "unload", "reset_pulse_read", "reset_pulse_write", "reset_pulse_irq",
-                                    "reset_pulse_sample"})) begin
+    if (!case_run && !pulse_run && !(test inside {"reset_core", "reset_sample", "reset_fabric", "registers",
+                                                  "framing", "events", "unload"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -2819,18 +2823,23 @@ module reacq_tb;
     end
   end
 
+  // reset_release and the reset pulse runs in turn, each from a power-on reset with its own case
   initial begin
     while (!started) @(posedge core_clk);
-    if (test inside {"reset_pulse_read", "reset_pulse_write", "reset_pulse_irq", "reset_pulse_sample"}) begin
-      run_pulse(test);
-      finish_run();
-    end
-  end
-
-  initial begin
-    while (!started) @(posedge core_clk);
-    if (test == "reset_release") begin
-      run_release();
+    if (pulse_run) begin
+      foreach (case_list[k]) begin
+        if (k > 0) begin
+          u_ahb.assert_reset();
+          power_on_reset();
+          load_case(case_of(case_list[k]));
+          set_sample_period(params[6] / 1000.0);
+        end
+        if (case_list[k] == "reset_release")
+          run_release();
+        else
+          run_pulse(case_list[k]);
+        $display("[%0t] run %s ended, %0d errors so far", $time, case_list[k], errors);
+      end
       finish_run();
     end
   end
