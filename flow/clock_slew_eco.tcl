@@ -72,6 +72,19 @@ puts "clock slew: [dict size $resize] leaves over [format %.3f $slew_limit] ns a
 set data_slew_limit 2.507
 set data_limit [expr {$data_slew_limit / $clock_slow_capacitance_scale}]
 set strengths {1 2 4 8 16}
+
+# A macro's pins allow far less slew (0.595 ns on the SRAM data inputs), and in one build a data input of
+# record_ram2 reached 0.621 ns at sign-off. A load on a macro is held to the smallest limit in the
+# macro's slow Liberty, with the same 12% margin.
+set macro_limits {}
+foreach master [block_masters] {
+  set file [open $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners slow].lib]
+  set limits [lmap {- value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [read $file]] { set value }]
+  close $file
+  if {![llength $limits]} { error "$master: no max_transition in its slow Liberty" }
+  dict set macro_limits $master [expr {[tcl::mathfunc::min {*}$limits] / $clock_slow_capacitance_scale}]
+  puts [format "data slew: loads on %s held to %.3f ns" $master [dict get $macro_limits $master]]
+}
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
@@ -79,10 +92,15 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [sta::is_clock $pin]} continue
   set worst 0.0
+  set over 0
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $load slew_max])}]
+    set slew [get_property $load slew_max]
+    set worst [expr {max($worst, $slew)}]
+    set load_master [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name]
+    set limit [expr {[dict exists $macro_limits $load_master] ? [dict get $macro_limits $load_master] : $data_limit}]
+    if {$slew > $limit} { set over 1 }
   }
-  if {$worst <= $data_limit} continue
+  if {!$over} continue
   set master [get_property [get_lib_cells -of_objects $cell] name]
   if {![regexp {^(.*)_([0-9]+)$} $master -> function strength]} continue
   set stronger ""
