@@ -72,6 +72,8 @@ puts "clock slew: [dict size $resize] leaves over [format %.3f $slew_limit] ns a
 set data_slew_limit 2.507
 set data_limit [expr {$data_slew_limit / $clock_slow_capacitance_scale}]
 set strengths {1 2 4 8 16}
+set macro_buffers {}
+set macro_buffer_cell sg13g2_buf_4
 
 # A macro's pins allow far less slew (0.595 ns on the SRAM data inputs), and in one build a data input of
 # record_ram2 reached 0.621 ns at sign-off. A load on a macro is held to the smallest limit in the
@@ -93,11 +95,17 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   if {$net eq "" || [sta::is_clock $pin]} continue
   set worst 0.0
   set over 0
+  set macro_loads {}
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set slew [get_property $load slew_max]
     set worst [expr {max($worst, $slew)}]
     set load_master [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name]
-    set limit [expr {[dict exists $macro_limits $load_master] ? [dict get $macro_limits $load_master] : $data_limit}]
+    if {[dict exists $macro_limits $load_master]} {
+      set limit [dict get $macro_limits $load_master]
+      if {$slew > $limit} { lappend macro_loads [get_full_name $load] }
+    } else {
+      set limit $data_limit
+    }
     if {$slew > $limit} { set over 1 }
   }
   if {!$over} continue
@@ -106,6 +114,12 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set stronger ""
   foreach next [lrange $strengths [expr {[lsearch $strengths $strength] + 1}] end] {
     if {[llength [get_lib_cells -quiet */${function}_$next]]} { set stronger ${function}_$next; break }
+  }
+  if {$stronger eq "" && [llength $macro_loads]} {
+    dict set macro_buffers [get_full_name $net] $macro_loads
+    puts [format "data slew: %s (%s) at %.3f ns has no stronger size, a buffer goes in before %s" $name $master \
+      $worst [join $macro_loads {, }]]
+    continue
   }
   if {$stronger eq ""} {
     puts [format "data slew: %s (%s) at %.3f ns has no stronger size" $name $master $worst]
@@ -123,7 +137,7 @@ dict for {name master} $clock_trim_sizes {
   dict set resize $name $master
   puts "clock trim: $name to $master"
 }
-if {![dict size $resize]} {
+if {![dict size $resize] && ![dict size $macro_buffers]} {
   write_db $build/slew.odb
   exit
 }
@@ -138,12 +152,32 @@ global_route -start_incremental
 dict for {name master} $resize {
   replace_cell [get_cells $name] $master
 }
+
+# a buffer beside the macro pins of a net whose driver has no stronger size
+set buffers 0
+set micron [$block getDbUnitsPerMicron]
+dict for {net_name loads} $macro_buffers {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [[$block findITerm $load] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]] / double($micron)}]
+  set y [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]] / double($micron)}]
+  insert_buffer -buffer_cell $macro_buffer_cell -net [get_nets $net_name] -load_pins [get_pins $loads] \
+    -location [list $x $y] -buffer_name macro_slew_buffer_$buffers
+  puts "data slew: macro_slew_buffer_$buffers ($macro_buffer_cell) on $net_name near $x $y"
+  incr buffers
+}
 detailed_placement
 
 # wires of every net on a resized or moved cell are routed again
 set touched {}
 foreach inst [$block getInsts] {
-  if {![dict exists $resize [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]} continue
+  set name [$inst getName]
+  if {![dict exists $resize $name] && [dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
