@@ -80,19 +80,19 @@ clock, which lies within 1 ps of the mean over the clock's registers. The top le
 to the block's pin so that the neighbour's port registers are clocked this long after the pin, at each
 corner, and both ends of every port path are then clocked together.
 
-==============  =========  ======================  ==========  ==========  ==========  ===============
-Clock           Frequency  Neighbour               Slow (ns)   Typ (ns)    Fast (ns)   Skew, slow (ns)
-==============  =========  ======================  ==========  ==========  ==========  ===============
-``core_clk``    117.5 MHz  measurement engine      2.674       1.655       1.085       0.530
-``sample_clk``  8.184 MHz  front end               2.742       1.680       1.098       0.094
-``fabric_clk``  50 MHz     AHB-Lite fabric         2.778       1.730       1.162       0.076
-==============  =========  ======================  ==========  ==========  ==========  ===============
+==============  =========  ======================  ==========  ==========  ==========  ====================
+Clock           Frequency  Neighbour               Slow (ns)   Typ (ns)    Fast (ns)   Port skew, slow (ns)
+==============  =========  ======================  ==========  ==========  ==========  ====================
+``core_clk``    117.5 MHz  measurement engine      2.663       1.642       1.068       0.279
+``sample_clk``  8.184 MHz  front end               2.700       1.662       1.090       0.048
+``fabric_clk``  50 MHz     AHB-Lite fabric         2.702       1.685       1.129       0.076
+==============  =========  ======================  ==========  ==========  ==========  ====================
 
-The arrivals are sign-off's figures for the base in the release 1.1 build (run record "Release run 1.1"),
-and the skews are the clock check's on the same database and parasitics. The ECO leaves the trees unchanged, and its
-figures equal the base's to within 0.1 ps. The fabric clock's
-arrival lies 0.028 ns above the 2.75 ns to which the trees are held, because routing added 0.05 ns to the
-tree padded at the clock stage. The three clocks are mutually asynchronous.
+The arrivals and the skews over each clock's port registers are sign-off's figures for the base of the
+release 1.3 build at 3628d50 (run record "Release run 1.3"), whose sign-off failed on one pin's slew and
+which must be built again from the routed-base step. They are estimates until then, and the top level
+must take the final build's figures. The ECO leaves the trees unchanged, and in release 1.2 its figures
+equalled the base's to within 0.1 ps. The three clocks are mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
 released through a synchroniser in every domain that it resets. The block bounds its own paths from
@@ -157,13 +157,13 @@ own drop share the 3%.
 ======  =====  ===================  =====================
 Rail    Limit  Block's measured     Left to the top level
 ======  =====  ===================  =====================
-VDD     3%     0.055%               2.945%
-VSS     3%     0.127%               2.873%
+VDD     3%     0.052%               2.948%
+VSS     3%     0.048%               2.952%
 ======  =====  ===================  =====================
 
-The block's figures come from the sign-off of the base in the release 1.1 build (run record "Release run
-1.1"), which also gives 23.21 mW for the workload at the typical corner. The ECO's sign-off in that build reads the same
-drop and 23.22 mW.
+The block's figures come from the sign-off of the base in the release 1.3 build at 3628d50 (run record
+"Release run 1.3"), which also gives 23.59 mW for the workload at the typical corner. The ECO of release
+1.3 has not been judged; release 1.2's ECO read 23.14 mW.
 
 Scan and test
 -------------

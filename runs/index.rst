@@ -1,9 +1,14 @@
 Runs
 ====
 
+Release 1.3 (release-1.3.rst) makes each reset link catch another domain's reset of any length. Its base,
+built at 3628d50, fails sign-off on one memory data pin's slew; the routed-base step now repairs it, as
+tried on a copy of that build (slack and electrical pass). The report-pin ECO, the extra DRC rules, the
+release bars and the hand-off have not run on release 1.3.
+
 Release 1.2 (release-1.2.rst) repairs the combiner's POWER_SHIFT and BIN_STEP and the reset crossings. Its
-base, built at d210352, fails sign-off on one data net whose slew the routed-base step now repairs, as
-tried on a copy of that build; the report-pin ECO, the release bars and the hand-off had not finished.
+first build (d210352) failed sign-off on one data net; its second, one make call at 0f09a27, signed off
+both revisions, with the release bars and the hand-off.
 
 Release 1.1 (release-1.1.rst) cuts the power in the workload from 40.08 mW to 23.21 mW. Its RTL adds
 clock gates to the register groups that the power census of release 1.0.1 (power-census.rst) found
@@ -11,8 +16,8 @@ mostly idle, and is proved equal to release 1.0.1's RTL. The release 1.0 RTL fre
 release 1.0.1, which commit 0ab1058 builds. Release 1.1's figures come from one build in which
 ``make -j3 signoff`` ran twice, before and after the clock slew step was added.
 
-Open, none on the pending list: the fabric clock's slow-corner arrival of 2.778 ns, 0.028 ns above the
-2.65 to 2.75 ns window; the surviving mutant ``pick`` in peak_search, proved harmless by the project's
+Open: release 1.3's rebuild from the repaired routed-base step and every check after the base's
+sign-off (README, Status); the surviving mutant ``pick`` in peak_search, proved harmless by the project's
 own proof; the cell Liberty revision that the flow uses (0.1.4) differs from sign-off's (0.1.3); the
 hold ECO stops at its round limit.
 
@@ -74,4 +79,11 @@ release 1.2, base      make signoff, resumed  -0.166      -0.317     +0.047     
 (91888fe, d210352)     after the clock trim:
                        GDS, sign-off FAIL
                        (slack, electrical)
+release 1.2, base      one make signoff from  +0.516      0          +0.037      0         0           1,061,400     release-1.2.rst
+and report-pin ECO     an empty build: both   (ECO
+(0f09a27)              PASS, --release PASS   +0.492)
+release 1.3, base      one make signoff from  +0.542      0          +0.057      0         0           1,070,899     release-1.3.rst
+(3628d50)              an empty build: GDS,
+                       sign-off FAIL
+                       (electrical, one pin)
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================
