@@ -88,10 +88,8 @@ Clock           Frequency  Neighbour               Slow (ns)   Typ (ns)    Fast 
 ``fabric_clk``  50 MHz     AHB-Lite fabric         2.702       1.685       1.129       0.076
 ==============  =========  ======================  ==========  ==========  ==========  ====================
 
-The arrivals and the skews over each clock's port registers are sign-off's figures for the base of the
-release 1.3 build at 3628d50 (run record "Release run 1.3"), whose sign-off failed on one pin's slew and
-which must be built again from the routed-base step. They are estimates until then, and the top level
-must take the final build's figures. The ECO leaves the trees unchanged, and in release 1.2 its figures
+The arrivals and the skews over each clock's port registers are sign-off's figures for the signed-off
+base of release 1.3 (run record "Release run 1.3"). The ECO leaves the trees unchanged, and in release 1.2 its figures
 equalled the base's to within 0.1 ps. The three clocks are mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
@@ -161,8 +159,7 @@ VDD     3%     0.052%               2.948%
 VSS     3%     0.048%               2.952%
 ======  =====  ===================  =====================
 
-The block's figures come from the sign-off of the base in the release 1.3 build at 3628d50 (run record
-"Release run 1.3"), which also gives 23.59 mW for the workload at the typical corner. The ECO of release
+The block's figures come from the sign-off of the base of release 1.3 (run record "Release run 1.3"), which also gives 23.59 mW for the workload at the typical corner. The ECO of release
 1.3 has not been judged; release 1.2's ECO read 23.14 mW.
 
 Scan and test

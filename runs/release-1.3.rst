@@ -19,7 +19,7 @@ crossing check found one at the end of chain 4 on a trial placement.
 
 .. image:: release-1.3.png
 
-The picture is the routed base of the 3628d50 build.
+The picture is the signed-off base of the call at 953a221.
 
 How the run went
 ----------------
@@ -93,9 +93,15 @@ Sign-off's slack and electrical checks on that database (``--only slack,electric
     PASS  slack        42 of 42 items passed, 138 s
     figures: period_ns=8.51 setup_slack_ns=0.54172 hold_slack_ns=0.056725
 
-The same make call was started again at 953a221 on a copy of this build folder, where it keeps every
-stage up to the hold ECO by content and builds the rest. It had not reached a verdict when this record
-was written.
+The same make call was started again at 953a221 in a copy of this build folder. It kept every stage up
+to the hold ECO by content and built the rest: the root trim (the same three pads), the slew step with the
+one buffer, finish, GDS, views and the base's sign-off (20:35 to 21:01)::
+
+    SIGNOFF PASS reacq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.542 ns, hold +0.057 ns, power 23.59 mW, 56,516 placed cells, electrical 19 of 19; the clock
+arrivals are those above to within 0.1 ps. The call was stopped after this verdict, with the report-pin
+ECO and the extra DRC rules under way. The picture above is this base.
 
 Checks of the repair
 --------------------

@@ -9,7 +9,7 @@ ships in two revisions: the base, and the report-pin ECO, which moves the report
 
 ![Routed base of the release 1.3 build](runs/release-1.3.png)
 
-**Release 1.3 is not signed off.** Its RTL is release 1.2's with one repair: each reset link
+**Release 1.3: the base is signed off (`SIGNOFF PASS reacq: 29 passed`); its report-pin ECO, the kit's extra DRC rules, the release bars and the hand-off have not run.** Its RTL is release 1.2's with one repair: each reset link
 (`rtl/reset_link.sv`) catches another domain's reset of any length, through a flop that the far reset
 clears asynchronously and two stages on the near clock, so a core reset shorter than one `fabric_clk`
 period or a sample reset shorter than one `core_clk` period reaches the near half of every crossing. The
@@ -20,13 +20,15 @@ reason, which `make reset-crossings` checks.
 
 One `make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of `3628d50` with an empty build
 folder built the base from synthesis, and its sign-off gave `SIGNOFF FAIL reacq (not signed off): 28
-passed; failed: electrical` on one pin: `u_record_ram2.u_macro/A_DIN[34]` slews at 0.6214 ns at the slow
+passed; failed: electrical` on one pin: `u_record_ram2.u_macro/A_DIN[34]` slewed at 0.6214 ns at the slow
 corner against the memory's 0.5952 ns. Its driver is a hold delay cell with no stronger size, and the
 routed-base step held every load to the standard cells' limit. The step now holds macro loads to the
-macro's own limit and puts a buffer before such pins (`953a221`); on a copy of the routed database it inserted one buffer and sign-off's slack and electrical checks passed there (19 of 19, 42 of 42). The call was stopped after the
-base's verdict, so the report-pin ECO of release 1.3, its sign-off, the kit's extra DRC rules, the
-project's checks on the routed databases, the combiner proofs, the release bars and the hand-off have not
-run on release 1.3. The base must be built again from the routed-base step (see Status).
+macro's own limit and puts a buffer before such pins (`953a221`). The same make call, started again at
+`953a221` in a copy of that build folder, kept every stage up to the hold ECO by content, built the base
+from the routed-base step and gave `SIGNOFF PASS reacq: 29 passed` (setup +0.542 ns, hold +0.057 ns,
+electrical 19 of 19). That call was stopped after the base's verdict, so the report-pin ECO of release
+1.3, its sign-off, the kit's extra DRC rules, the project's checks on the routed databases, the combiner
+proofs, the release bars and the hand-off have not run on release 1.3.
 
 The last build signed off is release 1.2's, one make call on an empty folder at `0f09a27`:
 `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS reacq_eco: 30 passed`, with the release bars (30 and 31
@@ -35,8 +37,9 @@ RTL misses a far reset that no edge of the near clock meets, which release 1.3 r
 
 ## Base: targets and results
 
-Every figure comes from the base of the `3628d50` build (runs/release-1.3.rst), by sign-off, unless the
-row says otherwise.
+Every figure comes from the signed-off base of the make call at `953a221` (runs/release-1.3.rst), by
+sign-off, unless the row says otherwise. The `3628d50` build's figures differ by under 0.01% except where
+the row says.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -46,7 +49,7 @@ row says otherwise.
 | Clock arrivals, slow corner | 2.65 to 2.75 ns | core 2.663 ns, sample 2.700 ns, fabric 2.702 ns | sign-off; the project's clock check did not run on this build |
 | Skew at port registers, slow corner | core at most 0.5 ns | core 0.279 ns, sample 0.048 ns, fabric 0.076 ns | sign-off |
 | Clock nets | at most 8 loads, 150 ps of clock-pin slew at typical | met; worst clock-pin slew 116 ps | sign-off |
-| Slew, capacitance, fanout | within Liberty's limits | **one pin over**: `u_record_ram2.u_macro/A_DIN[34]` 0.6214 ns (at most 0.5952) at the slow corner, in both modes | sign-off (fails) |
+| Slew, capacitance, fanout | within Liberty's limits | met (19 of 19 items); in the `3628d50` build one memory pin was over, 0.6214 ns against 0.5952 ns | sign-off |
 | Outline | die 3,600,000 to 3,700,000 um2, the outline of release 1.0 | 3,832 x 958 um (3,671,056 um2), 58.1% utilization | sign-off |
 | Band utilization, every 500 um stretch | at most 60% | not run on this build | floorplan check |
 | Scan | eight chains in their domains | 6 x 1,575 or 1,576 core, 187 fabric, 43 sample (flow log); shift simulation not run on this build | flow, scan check |
@@ -54,7 +57,7 @@ row says otherwise.
 | Router violations, antennas | none | none | sign-off |
 | Static IR drop per rail | at most 3% | 0.052% | sign-off |
 | DRC, LVS | clean | clean with the kit's main and back-end rules; the extra rules not run on this build | sign-off |
-| Size | about 33,000 cells | 51,635 synthesized cells, 41,400 logic cells, 56,515 placed | sign-off |
+| Size | about 33,000 cells | 51,635 synthesized cells, 41,400 logic cells, 56,516 placed (one slew buffer more than `3628d50`) | sign-off |
 | Spare cycles, twelve windows; overruns | at least 16%; 0 | 16.38%; 0 | bench |
 | Testbench runs | all pass | 12 of 12 (17 of 17 items), the reset pulse runs among them | bench |
 | Coverage, lines and branches | 90% | 98.36% of lines, 96.55% of branches | coverage |
@@ -75,8 +78,7 @@ release 1.2's ECO in the `0f09a27` build (runs/release-1.2.rst), on release 1.2'
 
 ## Exit criteria
 
-1. The base signs off at the base budgets: **not met** in release 1.3 (one pin's slew, above); met in
-   release 1.2.
+1. The base signs off at the base budgets: **holds**, SIGNOFF PASS (29 passed) at `953a221`.
 2. The ECO signs off at the final budgets and pins, with the clock tree identical and the disturbance
    within 3%: **not run** in release 1.3; met in release 1.2.
 3. The sustained workload keeps twelve windows in real time with 16% spare: **holds**, 16.38% with 0
@@ -86,7 +88,7 @@ release 1.2's ECO in the `0f09a27` build (runs/release-1.2.rst), on release 1.2'
 ## Equivalence
 
 The `signoff` command's equivalence checks compare the final netlist with `scan_en` and `test_mode` at
-0. On the release 1.3 base, against the synthesized netlist (`equiv`) every point is proved. Against the
+0. On the signed-off release 1.3 base, against the synthesized netlist (`equiv`) every point is proved. Against the
 RTL (`rtl`) it proved 101 of 101 outputs, the next state of 9,805 of 9,832 registers, the clocks and
 resets of all 9,824 registers and 1,916 of 1,916 macro inputs. The other 27 compare points, squarer and
 sector registers of `u_combiner`, rest on 20,000 random cycles with no difference. `make combiner-proof`
@@ -108,12 +110,12 @@ interface's new release edges and reset-crossing table (`make reset-crossings`: 
 the bench runs of a short core reset during a code read, a code write and after an interrupt, and of a
 short sample reset with windows loaded, which pass at 24 taps (sign-off) and 32 taps (`make
 bench-taps32`) and fail with release 1.2's reset link (`make bench-pulse-bad`, in CI); the scan rule that
-keeps the catch flops out of the chains; sign-off's crossing check (9 of 9) and every other check of the
-base but one. `tb/pending` holds no row of this project's.
+keeps the catch flops out of the chains; the base's sign-off, `SIGNOFF PASS reacq: 29 passed`, with the
+routed-base step's repair of slew at memory pins. `tb/pending` holds no row of this project's.
 
 Open:
-- the base fails sign-off's electrical check on one memory data pin (above); the routed-base step's
-  repair passed sign-off's slack and electrical checks on a copy of the build, and the base has not been built again from it;
+- the signed-off base comes from a make call that kept the `3628d50` build's stages up to the hold ECO
+  and built the rest at `953a221`, not from one call on an empty folder;
 - release 1.3's report-pin ECO, its sign-off, the kit's extra DRC rules on both GDS files, the project's
   clock, port, scan, floorplan, four-state and ECO checks on the routed databases, the combiner proofs,
   the release bars and the hand-off have not run;
