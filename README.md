@@ -30,7 +30,7 @@ electrical 19 of 19). That call was stopped after the base's verdict, so the rep
 1.3, its sign-off, the kit's extra DRC rules, the project's checks on the routed databases, the combiner
 proofs, the release bars and the hand-off have not run on release 1.3.
 
-The last build signed off is release 1.2's, one make call on an empty folder at `0f09a27`:
+The last build with both revisions signed off is release 1.2's, one make call on an empty folder at `0f09a27`:
 `SIGNOFF PASS reacq: 29 passed` and `SIGNOFF PASS reacq_eco: 30 passed`, with the release bars (30 and 31
 passed) and the hand-off (`PLAIN STA PASS: 12 of 12 sets`) on the same build (runs/release-1.2.rst). Its
 RTL misses a far reset that no edge of the near clock meets, which release 1.3 repairs.
