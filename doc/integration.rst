@@ -88,9 +88,10 @@ Clock           Frequency  Neighbour               Slow (ns)   Typ (ns)    Fast 
 ``fabric_clk``  50 MHz     AHB-Lite fabric         2.702       1.685       1.129       0.076
 ==============  =========  ======================  ==========  ==========  ==========  ====================
 
-The arrivals and the skews over each clock's port registers are sign-off's figures for the signed-off
-base of release 1.3 (run record "Release run 1.3"). The ECO leaves the trees unchanged, and in release 1.2 its figures
-equalled the base's to within 0.1 ps. The three clocks are mutually asynchronous.
+The arrivals and the skews over each clock's port registers are sign-off's figures for the base of
+release 1.3 (run record "Release run 1.3"). The ECO leaves the trees unchanged; its figures equal the
+base's except the core clock's, 2.664, 1.642 and 1.068 ns with a port skew of 0.280 ns. The three clocks
+are mutually asynchronous.
 
 ``core_rst_n`` and ``sample_rst_n`` can be asserted at any time. They carry no budget, because each is
 released through a synchroniser in every domain that it resets. The block bounds its own paths from
@@ -159,8 +160,9 @@ VDD     3%     0.052%               2.948%
 VSS     3%     0.048%               2.952%
 ======  =====  ===================  =====================
 
-The block's figures come from the sign-off of the base of release 1.3 (run record "Release run 1.3"), which also gives 23.59 mW for the workload at the typical corner. The ECO of release
-1.3 has not been judged; release 1.2's ECO read 23.14 mW.
+The block's figures come from the sign-off of both revisions of release 1.3 (run record "Release run
+1.3"), which read the same drop on each and 23.59 mW (base) and 23.60 mW (ECO) for the workload at the
+typical corner.
 
 Scan and test
 -------------

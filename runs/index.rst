@@ -1,10 +1,10 @@
 Runs
 ====
 
-Release 1.3 (release-1.3.rst) makes each reset link catch another domain's reset of any length. Its base,
-built at 3628d50, failed sign-off on one memory data pin's slew; the routed-base step now repairs it, and
-the base built again from that step at 953a221 is signed off (29 passed). The report-pin ECO, the extra
-DRC rules, the release bars and the hand-off have not run on release 1.3.
+Release 1.3 (release-1.3.rst) makes each reset link catch another domain's reset of any length. Its
+build signed off both revisions at 018fd12, with the release bars and the hand-off; the base's stages
+come from calls at 3628d50 (from synthesis; its sign-off failed on one memory pin's slew) and 953a221
+(the routed-base step's repair), kept by content.
 
 Release 1.2 (release-1.2.rst) repairs the combiner's POWER_SHIFT and BIN_STEP and the reset crossings. Its
 first build (d210352) failed sign-off on one data net; its second, one make call at 0f09a27, signed off
@@ -16,7 +16,7 @@ mostly idle, and is proved equal to release 1.0.1's RTL. The release 1.0 RTL fre
 release 1.0.1, which commit 0ab1058 builds. Release 1.1's figures come from one build in which
 ``make -j3 signoff`` ran twice, before and after the clock slew step was added.
 
-Open: release 1.3's report-pin ECO and every check after the base's sign-off (README, Status); the surviving mutant ``pick`` in peak_search, proved harmless by the project's
+Open (README, Status): the surviving mutant ``pick`` in peak_search, proved harmless by the project's
 own proof; the cell Liberty revision that the flow uses (0.1.4) differs from sign-off's (0.1.3); the
 hold ECO stops at its round limit.
 
@@ -85,7 +85,11 @@ release 1.3, base      one make signoff from  +0.542      0          +0.057     
 (3628d50)              an empty build: GDS,
                        sign-off FAIL
                        (electrical, one pin)
-release 1.3, base      same call resumed from +0.542      0          +0.057      0         0           1,070,913     release-1.3.rst
-(953a221)              the routed-base step:
-                       sign-off PASS
+release 1.3, base      same call resumed      +0.542      0          +0.057      0         0           1,070,913     release-1.3.rst
+(953a221)              from the routed-base
+                       step: sign-off PASS
+release 1.3, base      same folder, 018fd12:  +0.542      0          +0.057      0         0           1,070,913     release-1.3.rst
+and report-pin ECO     ECO built; both        (ECO                                                     (ECO
+(018fd12)              PASS, --release PASS,  +0.513)                                                  1,071,940)
+                       hand-off PASS
 =====================  =====================  ==========  =========  ==========  ========  ==========  ============  =========================
