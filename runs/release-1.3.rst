@@ -215,7 +215,7 @@ Checks of the repair
   the build.
 - ``make reset-crossings``: 31 listed, 0 unlisted; ``make gating-equiv``: 10,525 points proved.
 - CI dry runs (``.ci/run`` on clean clones, empty home) of 3628d50 passed in 27 min, with the layout run
-  beside it.
+  beside it, and of 91bcc97, which records this build, in 20 min.
 
 Open and not checked
 --------------------
